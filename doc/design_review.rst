@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the requirements and the
+plan, and who worked concrete cases through it. A second reading of the plan added the cases
+from DR-14 on. Each row gives the failing case, its severity, what was done and the test or
+run that covers it. Bench runs are named by their plusargs (``test=isolated``), and sign-off
+checks by their name in the sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Grants registered before use with no defined meaning: a bank either writes every other
+       cycle, halving the block's rate once the banks fill, or writes in a cycle nobody granted.
+     - high
+     - A grant on port k in cycle g permits exactly one write on lane k in cycle g+2. Each bank
+       has a two-entry prefetch.
+     - ``test=workload`` (8.0 copies per cycle, all grants high), ``test=grants_toggle``,
+       ``test=grants_held``. Every run checks each write against the grant two cycles before.
+   * - DR-2
+     - A copy in L1 was on no enable term and the receiver was idle, so its R2 edge was gated.
+       The wakeup came in cycle 7 and the link round trip grew to 7 cycles.
+     - medium
+     - The partition's enable includes the L1 valids and C1 credits toward it, and ``busy``
+       covers every stage and every credit still to return.
+     - ``test=latency`` with gating on and every copy into an idle receiver. The pipeline model
+       compares a gated and an ungated design in lock step.
+   * - DR-3
+     - The cluster left reset holding ``LINK_DEPTH`` credits while the port's reset was still
+       asserted, so a copy in the first cycle after reset was lost with its credit.
+     - high
+     - Cluster counters reset to zero. Each port returns ``LINK_DEPTH`` initial credits per
+       remote cluster after its own reset.
+     - ``test=core_reset`` sends a copy in the first cycle after the first credit and checks
+       that nothing is accepted before it.
+   * - DR-4
+     - A copy without its lookahead opens its gate one edge too late and disappears silently.
+     - medium
+     - The interface states the lookahead rule, and a copy that meets a closed gate sets
+       ``ERROR.gate_cN``.
+     - ``test=protocol_errors`` breaks the rule and checks the bit.
+   * - DR-5
+     - During the reset pipeline's depth the block still accepted copies and drove outputs, and
+       with a stopped clock nothing was reset.
+     - medium
+     - Valid and ready outputs, and the copy valids, are masked by the synchronizer output,
+       which is asserted asynchronously. The hold time of each reset is specified.
+     - ``test=core_reset`` and ``test=cfg_reset`` check the outputs from the cycle of assertion.
+       The four-state simulation of the final netlist (not yet run).
+   * - DR-6
+     - A gate closed after the top's reset stage released could leave a partition's own stage
+       in reset with its clock stopped.
+     - medium
+     - Every gate is held open while the synchronizer, the top stage or the mirrored regional
+       stage is asserted.
+     - ``test=core_reset`` leaves the ports idle after the release before the first copy. The
+       pipeline model includes the reset.
+   * - DR-7
+     - The top's 7,800 flip-flops and eight SRAMs in a 30 um spine came to 74% before the tree
+       and repair.
+     - high
+     - A spine of about 40 um in an outline of about 258 x 129 um.
+     - The top's placement and the floorplan check on its utilization.
+   * - DR-8
+     - Sizing the partition from the synthesized area left out the scan swap and repair, giving
+       about 64% after placement.
+     - medium
+     - The outline is sized from the synthesized area, plus 0.073 um2 per flip-flop, plus 15%.
+     - The floorplan check on the placed partition, in CI.
+   * - DR-9
+     - Two top chains of about 4,000 flip-flops each, twice the partitions' chains.
+     - medium
+     - Four top chains, twelve in all.
+     - The scan shift simulation and the chain lengths in the floorplan check (chains are
+       stitched in the first full pass).
+   * - DR-10
+     - The periods were 0.4 ps long (1.0718 and 2.1436 ns).
+     - medium
+     - 1.0714 and 2.1428 ns everywhere.
+     - The sign-off ``sdc`` check against the limits, in ``signoff run --early``.
+   * - DR-11
+     - Nothing checked the 6-cycle link round trip, and a 7-cycle loop passed every goal.
+     - medium
+     - Partition assertions: a returned credit is never back in under 6 cycles, and R2 never
+       leaves a valid head waiting beside a free bank. With single L1 and C1 stages these bound
+       the uncontended loop to 6 cycles.
+     - The assertions in every bench run, ``test=single_link`` (``link_copies_per_cycle``), and
+       the pipeline model.
+   * - DR-12
+     - The kit's stock grid puts straps on M6, so the partition's abstract would block M6 over
+       most of the die.
+     - medium
+     - The partition's supplies stay at or below M5.
+     - The partition's routing check (``top_supply_layer``) and the floorplan check.
+   * - DR-13
+     - The wakeup goes out when a copy lands and the register-file write follows at least
+       4 cycles later, so a consumer that reads the register file at once reads the old value.
+     - medium
+     - None in the block, since the requirements place the wakeup at landing. The integration
+       notes state the window.
+     - ``test=latency`` prints the wakeup-to-write distance.
+   * - DR-14
+     - A landing credit that reaches an idle partition opens its gate only for the edge after
+       the counter should have taken it. Each isolated copy loses one credit, and after 128 the
+       receiver hangs.
+     - high
+     - The landing credit passes one ungated top flip-flop (LC1), and the enable term is taken
+       from before it.
+     - ``test=isolated`` sends more than 128 isolated copies to one receiver. The pipeline
+       model fails with the term or the LC1 stage removed.
+   * - DR-15
+     - Port delays had no clock reference. Against the clock pin a wakeup must be valid by
+       449 ps, before the launching flip-flop is clocked.
+     - high
+     - Port budgets count from the mean clock arrival at the block's registers
+       (``at_mean_arrival``). The integration notes require the clusters' flip-flops to be
+       clocked at the block's mean insertion delay, at every corner.
+     - The sign-off ``clocks`` and ``slack`` checks after the clock tree.
+   * - DR-16
+     - Which reset clears the clusters' credit counters was open. A cluster that keeps its
+       credits through a core reset holds more than the queue, and one that leaves reset late
+       misses initial credits.
+     - high
+     - An interface rule: ``core_rst_n`` also clears the clusters' counters, which must be out
+       of reset by cycle e+4.
+     - ``test=core_reset``, whose cluster models follow the rule, with checks that a cluster
+       never holds more than ``LINK_DEPTH`` credits and nothing is accepted before a credit.
+   * - DR-17
+     - The top's IR-drop run loads its grid with the SRAMs and its own cells only, and not the
+       four partitions that draw through it.
+     - medium
+     - The sign-off power check adds each hardened block's power from its own run at the top,
+       which is its default, so the partitions' current loads the top's grid. The 1% limit
+       stands.
+     - The top's ``ir`` check in the full sign-off run (not yet run).
+   * - DR-18
+     - The bit order of ``credit_cN_return`` had two readings that differ for clusters 1 to 3.
+       A swap is hidden by balanced traffic and by cluster 0.
+     - high
+     - Bit ``r-1`` carries the credit for cluster ``N XOR r``, stated in the port table.
+     - ``test=blocked_link`` blocks one remote receiver from every cluster in turn.

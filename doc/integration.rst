@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+These notes are for the engineers who place Maradi-OPN in the core and build the clusters
+around it. The port-level behaviour is in the interface note. What follows are the rules that
+the surrounding logic must keep, and the facts that it must allow for.
+
+Clusters
+--------
+
+- **Credits.** Each cluster keeps three send-queue credit counters, one per remote cluster.
+  ``credit_cN_return`` bit 0 is the credit for cluster ``N XOR 1``, bit 1 for ``N XOR 2`` and
+  bit 2 for ``N XOR 3``. For cluster 1 that is clusters 0, 3 and 2, in bit order.
+- **Reset.** ``core_rst_n`` must also reset the clusters' credit counters to zero, and the
+  counters must be counting by cycle ``e+4``, the first initial credit (``e`` is the first
+  edge at which the block samples ``core_rst_n`` high). A cluster that is reset on its own
+  must not send again until the block has been reset too, since its counters would no longer
+  match the block's queues.
+- **Lookahead.** ``copy_cN_lookahead`` must be high in the cycle before every cycle with a copy
+  valid. A copy without it may be lost, and sets ``ERROR.gate_cN``.
+- **Depth.** The clusters never need ``LINK_DEPTH``, since they learn it from the initial
+  credits. It is readable in ``PARAM`` for software.
+
+Register-file writes and wakeups
+--------------------------------
+
+- A grant in cycle ``g`` permits one write in cycle ``g+2``. Grants are not saved: a grant
+  that finds its bank with nothing ready is lost, and the scheduler may simply grant again.
+- **Wakeup before write (DR-13).** A wakeup leaves the block when its copy lands, and the
+  register-file write of that copy follows at least 4 cycles later, or later still when grants
+  are withheld. A consumer woken by the tag must not read the register file for that tag
+  until the write has been seen. The scheduler must either delay the consumer's register read
+  by the write, or bypass the value from ``rf_write_cN_value``.
+
+Clocks and timing
+-----------------
+
+- ``cfg_clk`` must be ``core_clk`` divided by two in the chip's clock controller, rising edges
+  aligned. The block times both crossings as synchronous paths.
+- **Port budgets (DR-15).** Every input and output delay of the block counts from the mean
+  arrival of ``core_clk`` (or ``cfg_clk``) at the block's own registers, and not from the clock
+  pin. The flip-flops in the clusters that launch and capture these signals must be clocked
+  at the block's mean insertion delay, at every corner, within the skew budget. The block's
+  mean insertion delay per corner is given in the clock report.
+- Every port is specified for a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+
+Resets
+------
+
+- Both resets are asynchronous inputs and may be asserted at any time. Each must be held low
+  for at least two cycles of its clock.
+- During a core reset the block drives no credit, wakeup or register-file write, and ignores
+  copies. Copies in flight and landed but unwritten are lost.
+- During a cfg reset alone, traffic continues. The register block answers nothing, and
+  ``CTRL`` returns to 0 (gating on, counters stopped).
+- During a core reset alone, the register block answers SLVERR to the core registers.
+
+Scan
+----
+
+There are twelve chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 run through the
+partitions (chains ``2N`` and ``2N+1`` through partition N), and chains 8 to 11 through the
+top's own flip-flops. ``test_mode`` selects ``scan_clk`` at both clock roots and holds every
+regional gate open. The reset synchronizers' flip-flops are not on any chain.

@@ -1,0 +1,247 @@
+Maradi-OPN specification
+========================
+
+Maradi-OPN is the operand network between the four execution clusters of one core. Each
+cluster hands its port two copies per cycle, each a 64-bit value with a 10-bit physical tag
+and a 2-bit destination. The port queues them by remote cluster and sends one copy per cycle
+on each of its three outbound links. The receiving port takes two of its three inbound links
+per cycle, wakes its scheduler with the tags and writes the values into its landing buffer,
+which drains to the cluster's register file over two write ports.
+
+At 933.3 MHz, eight copies in and eight out per cycle is 8 x 64 x 0.9333 = 477.9 Gb/s. With
+traffic spread over the links, no link carries more than one copy per cycle and no receiver
+more than two, so no stage needs more than that rate.
+
+What is seen at the ports and registers, cycle by cycle, is in the interface note. This
+document gives the structure behind it, the clocks and resets, the floorplan and the sizes
+and margins derived from them.
+
+Levels and units
+----------------
+
+============ =================== ============================================================
+level        module              contents
+============ =================== ============================================================
+partition    ``opn_port``        S1, three send queues with the link credit check at S3,
+                                 three inbound queues with head registers, the two-of-three
+                                 select and bank steering at R2, landing credit counters,
+                                 initial credit sequencer, ``busy``
+top          ``maradi_opn``      four ``opn_port`` instances, twelve link stages (L1, C1),
+                                 landing credit stages (LC1), four landing buffers with eight
+                                 SRAMs, the register block, clock root muxes, eight regional
+                                 gates with their enable registers, reset synchronizers and
+                                 the reset pipeline
+============ =================== ============================================================
+
+``opn_port`` is hardened once and placed four times. It takes no parameter override, so
+``LINK_DEPTH`` is a constant of ``opn_pkg`` that both levels read. ``cluster_id`` is a strap
+input, tied in the top.
+
+Module list
+~~~~~~~~~~~
+
+=========================== =====================================================================
+module                      function
+=========================== =====================================================================
+``opn_pkg``                 constants and types
+``opn_port``                the partition
+``opn_send_queue``          one send queue: two writes and one read per cycle, head register
+``opn_inbound_queue``       one inbound queue: one write and one read per cycle, head register
+``opn_select``              the R2 round-robin pick and bank steering
+``opn_landing``             one landing buffer: two banks, tag arrays, allocators, prefetch
+``opn_sram_64x64``          wrapper of one ``fakeregfile_64x64``
+``opn_links``               the twelve L1 and C1 stages and the eight LC1 stages
+``opn_gate_control``        the eight enable registers and their terms
+``opn_clock_gate``          wrapper of the kit's integrated clock gate
+``opn_clock_mux``           wrapper of the root clock multiplexer
+``opn_reset_sync``          two-stage reset synchronizer
+``opn_regs``                AXI4-Lite register block
+``opn_counters``            link counters, snapshots and error bits in the core domain
+``maradi_opn``              the top
+=========================== =====================================================================
+
+Pipeline
+--------
+
+============ =========== ==============================================================
+stage        where       action
+============ =========== ==============================================================
+S1           partition   registers both lanes, maps the destination to a relation
+S2           partition   writes the copies into their send queues, lane 0 first
+S3           partition   dequeues one copy per link when its link credit counter is
+                         above zero, into the link output register, and returns one
+                         cluster credit
+L1           top         link pipeline flip-flop
+R1           partition   writes the copy into its inbound queue
+R2           partition   takes up to two heads, drives wakeup and landing writes,
+                         returns one link credit per copy taken
+C1           top         link credit pipeline flip-flop
+LC1          top         landing credit pipeline flip-flop, on the ungated branch
+============ =========== ==============================================================
+
+Queues
+~~~~~~
+
+Each send queue and each inbound queue holds ``LINK_DEPTH`` entries of value and tag
+(74 bits). The first entry sits in a dedicated head register, so S3 and R2 read a register
+and not a memory. A copy written into an empty queue goes straight to the head register and
+can leave at the next edge. A send queue takes up to two writes per cycle and drops a copy
+that finds it full. An inbound queue takes one write per cycle and cannot overflow, since
+its sender holds one link credit per entry.
+
+Credit loops
+~~~~~~~~~~~~
+
+- **Link credits.** The sender holds a counter for each outbound link, ``LINK_DEPTH`` after
+  reset. S3 sends when the head is valid and the counter is above zero. The receiver's R2
+  returns one credit per copy taken, C1 holds it for a cycle, and the sender's counter adds
+  it at the next edge. There is no bypass, so the round trip is 6 cycles.
+- **Cluster credits.** S3 pulses ``credit_return`` for each dequeue. After reset the port
+  sends ``LINK_DEPTH`` initial pulses on all three bits, one per cycle.
+- **Landing credits.** The partition holds a counter for each bank, 64 after reset. Each
+  register-file write returns one through LC1.
+
+The partition carries assertions that its credit counters never exceed their reset values
+and never underflow, that a returned link credit is never back within fewer than 6 cycles
+of its spend, and that R2 never leaves a valid head waiting while a bank with a credit is
+free. With the fixed L1 and C1 stages, the last two bound the uncontended round trip to
+exactly 6 cycles.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Relation-indexed buses pack relation ``r`` at index ``r-1``. Every output is a flip-flop
+output, except ``busy`` (an OR of flip-flop outputs) and ``scan_out``.
+
+======================= ===== === ================================================================
+port                    width dir meaning
+======================= ===== === ================================================================
+``core_clk``             1    in  the partition's gated branch
+``reset_n``              1    in  synchronous reset from the top's reset stage
+``cluster_id``           2    in  strap
+``copy_valid``           2    in  copy lanes, valid already masked by the reset
+``copy_value``         128    in
+``copy_tag``            20    in
+``copy_dest``            4    in
+``credit_return``        3    out cluster credit pulses
+``link_out_valid``       3    out S3 output, one per relation
+``link_out_value``     192    out
+``link_out_tag``        30    out
+``link_out_credit``      3    out R2 link credit for inbound relation r
+``link_in_valid``        3    in  from L1 of the sender's link
+``link_in_value``      192    in
+``link_in_tag``         30    in
+``link_in_credit``       3    in  from C1, credit for outbound relation r
+``land_valid``           2    out landing write to bank k, also the wakeup
+``land_tag``            20    out
+``land_value``         128    out
+``land_credit``          2    in  from LC1, one credit for bank k
+``busy``                 1    out any stage occupied or any credit still to return
+``dest_error``           1    out registered: a copy to its own cluster was dropped in S1
+``scan_en``              1    in
+``scan_in``              2    in
+``scan_out``             2    out tied low in RTL, driven after scan insertion
+======================= ===== === ================================================================
+
+``busy`` is high in a cycle when any of these is occupied: an S1 lane, a send queue, a link
+output register, a ``credit_return`` or ``link_out_credit`` bit, an inbound queue, a landing
+write register, the ``dest_error`` register, the initial credit sequence, or the partition's
+reset stage.
+
+Landing buffer
+~~~~~~~~~~~~~~
+
+Each landing buffer has two banks. A bank is one ``fakeregfile_64x64`` for the values and a
+64 x 10 flip-flop array for the tags, written at a write pointer and read at a read pointer,
+so entries leave in arrival order. The partition's landing write drives the SRAM write port
+directly, and the tag array is written at the same edge. Reads go ahead of the grants into a
+two-entry prefetch, counting the read in flight, so that a bank sustains one register-file
+write per cycle under back-to-back grants. Each grant input is registered before use. The
+register-file write and the landing credit pulse are registered together. Because the
+landing credits bound the copies in a bank to 64, a read never meets a write at one SRAM
+address. The project's SRAM model returns the old word in that case all the same.
+
+The SRAM model follows the real pins of the kit's view: ``wclk``, ``wen_in``, ``waddr_in``,
+``wdata_in`` and ``wmask_in`` write, and ``rclk``, ``ren_in``, ``raddr_in`` and ``rdata_out``
+read, with the read data registered and held while ``ren_in`` is low.
+
+Clocks, modes and resets
+------------------------
+
+============ =========== ============================================================
+clock        period      reaches
+============ =========== ============================================================
+``core_clk`` 1071.4 ps   everything but the AXI side of the register block
+``cfg_clk``  2142.8 ps   the register block, edge aligned with ``core_clk``
+``scan_clk`` 10 ns       every flip-flop in scan, through the two root muxes
+============ =========== ============================================================
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (both 1). The root
+muxes select ``scan_clk`` when ``test_mode`` is 1. ``cfg_clk`` is declared synchronous to
+``core_clk`` and timed both ways.
+
+Regional gates
+~~~~~~~~~~~~~~
+
+Each partition and each landing buffer has its own gate. Its enable register is on the
+ungated branch, next to the gate, and drives the gate's enable with no logic between. A term
+seen in cycle ``x`` sets the register at edge ``x+1`` and lets edge ``x+2`` through, so every
+term must be visible one cycle before the edge that it opens. The test enable of every gate
+is ``test_mode``.
+
+============================ ==============================================================
+term, partition N            opens the edge for
+============================ ==============================================================
+``copy_cN_lookahead``        S1 of a copy in the next cycle
+``copy_cN_valid``            S2 of that copy
+link output valid toward N   R1 (the sender's S3 output, ahead of L1)
+L1 valid toward N            R2
+link credit leaving R2       the sender's counter (ahead of C1)
+C1 credit toward N           the sender's counter, one edge later
+landing credit toward N      the partition's counter (ahead of LC1)
+``busy`` of partition N      every later stage, while anything is in flight
+reset                        the partition's reset stage
+``gate_override``            everything
+============================ ==============================================================
+
+============================ ==============================================================
+term, landing buffer N       opens the edge for
+============================ ==============================================================
+``busy`` of partition N      the landing write, one cycle after R2's inbound queue fills
+``busy`` of landing buffer N drains, prefetch, register-file write, landing credit
+reset                        the buffer's reset stage
+``gate_override``            everything
+============================ ==============================================================
+
+The landing credit takes one ungated flip-flop (LC1), because the partition's counter would
+otherwise be clocked only once the credit itself had opened the gate, one edge too late.
+The landing buffer's ``busy`` is high when a bank holds an entry, a read is in flight, the
+prefetch holds an entry, or a register-file write or landing credit register is set.
+A grant that reaches a closed landing-buffer gate is not registered. This loses nothing, since
+the gate is closed only while the buffer is empty and its partition is idle.
+
+A copy valid whose partition gate is closed for the coming edge is lost and sets
+``ERROR.gate_cN``. The error is taken from ``copy_cN_valid`` and the enable register.
+
+Resets
+~~~~~~
+
+Each domain's reset goes through a two-stage synchronizer whose flip-flops clear
+asynchronously, then through plain flip-flops as a synchronous reset, because the kit has no
+scan flip-flop with an asynchronous clear. In the core domain the synchronizer output feeds
+one top stage on the ungated branch, which resets the top's own logic, and each region has
+one more stage of its own. The top mirrors the regional stage with an ungated flip-flop, and
+every gate is held open while the synchronizer, the top stage or the mirrored regional stage
+is asserted, so no stage is left in reset with its clock stopped.
+
+The synchronizer output is asserted asynchronously, and it masks ``copy_cN_valid`` on the
+way in and ``credit_cN_return``, ``wakeup_cN_valid`` and ``rf_write_cN_valid`` on the way out.
+The register block masks its ready and valid outputs with the ``cfg_clk`` synchronizer
+output in the same way. The synchronizers' flip-flops are the only ones that scan leaves
+out.
+
+The register block sees the core domain's reset through the top stage, across the
+synchronous crossing, and answers SLVERR to core registers while it is asserted.
+Commands from the register block into the core domain (snapshot, error clear) are toggles
+that the core domain turns into one-cycle pulses, since a ``cfg_clk`` level lasts two
+``core_clk`` cycles.

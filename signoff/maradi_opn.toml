@@ -1,0 +1,31 @@
+include = "signoff/maradi_opn.limits.toml"
+design = "designs/maradi_opn.json"
+
+[files]
+synth = "build/maradi_opn/synth/maradi_opn.v"
+odb = "build/maradi_opn/final/maradi_opn.odb"
+gds = "build/maradi_opn/final/maradi_opn.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/maradi_opn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maradi_opn.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "opn_port"
+lef = "build/opn_port/views/opn_port.lef"
+gds = "build/opn_port/final/opn_port.gds"
+lib = { slow = "build/opn_port/views/opn_port_ss.lib", fast = "build/opn_port/views/opn_port_ff.lib", typical = "build/opn_port/views/opn_port_tt.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped and stitched after synthesis"
