@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place-top
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+MAKEFLAGS += --no-builtin-rules
+
+ifneq ($(wildcard protocol/model.mk),)
+include protocol/model.mk
+endif
+
+THREADS ?= 8
+export THREADS
+SIGNOFF_OUT ?= build/signoff
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+PORT_RTL := $(call design_files,opn_port)
+TOP_RTL := $(call design_files,maradi_opn)
+CORNERS := SS TT FF
+
+.PHONY: synth-port place-port views-port synth-top place-top early ci-flow check-floorplan FORCE
+FORCE: ;
+
+synth-port: build/opn_port/synth/opn_port.v
+place-port: build/opn_port/place.odb
+views-port: build/opn_port/views/opn_port.lef
+synth-top: build/maradi_opn/synth/maradi_opn.v
+place-top: build/maradi_opn/place.odb
+
+# CONTENT STAMPS
+# A stamp lists the hashes of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage reruns on new content, not on a new time.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Fails on SDC objects that match nothing, which OpenSTA only warns about.
+define sdc_clean
+	@if grep -E 'WARNING STA-[0-9]+.*not found' $(1); then echo "FLOW-FAIL unmatched SDC objects in $(1)"; exit 1; fi
+endef
+
+FLOORPLAN_LIB := flow/lib/floorplan.tcl flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl \
+	flow/lib/scan.tcl flow/lib/pins.tcl flow/cluster_pins.txt
+PLACE_LIB := flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl
+
+# SYNTHESIS
+build/opn_port/synth/inputs.sha: FORCE
+	$(call stamp,$(PORT_RTL) flow/lib/synth.tcl flow/opn_port/setup.tcl)
+
+build/maradi_opn/synth/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) flow/lib/synth.tcl flow/maradi_opn/setup.tcl)
+
+build/opn_port/synth/opn_port.v: build/opn_port/synth/inputs.sha
+	DESIGN=opn_port OUT_DIR=$(@D) RTL_FILES="$(PORT_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/lib/synth.tcl
+	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(@D)/stat.txt
+
+build/maradi_opn/synth/maradi_opn.v: build/maradi_opn/synth/inputs.sha
+	DESIGN=maradi_opn OUT_DIR=$(@D) RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/lib/synth.tcl
+	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(@D)/stat.txt
+
+# FLOORPLAN
+build/%/floorplan.sha: FORCE
+	$(call stamp,$(FLOORPLAN_LIB) flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/clock.tcl constraints/$*.func.sdc)
+
+build/%/floorplan.odb: build/%/synth/$$*.v build/%/floorplan.sha
+	DESIGN=$* $(OPENROAD) -log build/$*/floorplan.log flow/lib/floorplan.tcl > /dev/null
+	$(call sdc_clean,build/$*/floorplan.log)
+
+build/maradi_opn/floorplan.odb: build/opn_port/views/opn_port.lef
+
+# PLACEMENT
+build/%/global_place.sha: FORCE
+	$(call stamp,$(PLACE_LIB) flow/lib/global_place.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc)
+
+build/%/global_place.odb: build/%/floorplan.odb build/%/global_place.sha
+	DESIGN=$* $(OPENROAD) -log build/$*/global_place.log flow/lib/global_place.tcl > /dev/null
+	$(call sdc_clean,build/$*/global_place.log)
+
+build/%/place.sha: FORCE
+	$(call stamp,$(PLACE_LIB) flow/lib/place.tcl flow/lib/report.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl constraints/$*.func.sdc)
+
+build/%/place.odb: build/%/global_place.odb build/%/place.sha
+	DESIGN=$* $(OPENROAD) -log build/$*/place.log flow/lib/place.tcl > /dev/null
+	$(call sdc_clean,build/$*/place.log)
+	@sed -n '1,12p' build/$*/place.timing.rpt
+
+# PARTITION VIEWS
+# One session a corner, so that no view takes another corner's delays.
+build/opn_port/views/inputs.sha: FORCE
+	$(call stamp,flow/lib/views.tcl flow/lib/platform.tcl flow/lib/session.tcl flow/opn_port/setup.tcl constraints/opn_port.func.sdc)
+
+build/opn_port/views/opn_port_%.lib: build/opn_port/place.odb build/opn_port/views/inputs.sha
+	DESIGN=opn_port CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log build/opn_port/views/$*.log flow/lib/views.tcl > /dev/null
+	$(call sdc_clean,build/opn_port/views/$*.log)
+
+build/opn_port/views/opn_port.lef: build/opn_port/views/opn_port_ss.lib build/opn_port/views/opn_port_tt.lib build/opn_port/views/opn_port_ff.lib
+	@test -s $@
+
+# EARLY SIGN-OFF
+early: build/opn_port/place.odb build/maradi_opn/synth/maradi_opn.v
+	signoff run signoff/opn_port.toml --early build/opn_port/place.odb --out $(SIGNOFF_OUT)/opn_port.early
+	signoff run signoff/maradi_opn.toml --early build/maradi_opn/synth/maradi_opn.v --out $(SIGNOFF_OUT)/maradi_opn.early
+
+# CI
+# Synthesis and global placement of the partition. Each stage stops on an
+# unconstrained endpoint, an SDC object that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-flow: build/opn_port/global_place.odb
+
+# FLOORPLAN AND SCAN CHECK
+# The bad case must fail, so that the check is seen to catch a fault.
+check-floorplan: build/opn_port/place.odb
+	DESIGN=opn_port $(OPENROAD) scripts/check_floorplan.tcl
+	if [ -f build/maradi_opn/place.odb ]; then DESIGN=maradi_opn $(OPENROAD) scripts/check_floorplan.tcl; fi
+	if DESIGN=opn_port CASE=tests/cases/floorplan_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/opn_port/check_case.log 2>&1; then \
+		echo "FLOW-FAIL check_floorplan passed the bad case tests/cases/floorplan_pin_side.tcl"; exit 1; fi
+	grep -q 'CHECK-FAIL pin side' build/opn_port/check_case.log
+	@echo "check_floorplan: bad case failed as expected"

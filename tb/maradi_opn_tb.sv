@@ -1,0 +1,1333 @@
+// Self-checking testbench of maradi_opn against the reference model and the port rules.
+module maradi_opn_tb;
+  import opn_ref_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_CYCLES = 12000;
+  localparam int MAX_FAILS  = 40;
+
+  // DUT PORTS
+  logic         core_clk, cfg_clk, scan_clk;
+  logic         core_rst_n, cfg_rst_n;
+  logic         test_mode, scan_en;
+  logic [11:0]  scan_in;
+  wire  [11:0]  scan_out;
+
+  logic [1:0]   copy_c0_valid, copy_c1_valid, copy_c2_valid, copy_c3_valid;
+  logic [127:0] copy_c0_value, copy_c1_value, copy_c2_value, copy_c3_value;
+  logic [19:0]  copy_c0_tag, copy_c1_tag, copy_c2_tag, copy_c3_tag;
+  logic [3:0]   copy_c0_dest, copy_c1_dest, copy_c2_dest, copy_c3_dest;
+  logic         copy_c0_lookahead, copy_c1_lookahead, copy_c2_lookahead, copy_c3_lookahead;
+  wire  [2:0]   credit_c0_return, credit_c1_return, credit_c2_return, credit_c3_return;
+  wire  [1:0]   wakeup_c0_valid, wakeup_c1_valid, wakeup_c2_valid, wakeup_c3_valid;
+  wire  [19:0]  wakeup_c0_tag, wakeup_c1_tag, wakeup_c2_tag, wakeup_c3_tag;
+  wire  [1:0]   rf_write_c0_valid, rf_write_c1_valid, rf_write_c2_valid, rf_write_c3_valid;
+  wire  [19:0]  rf_write_c0_tag, rf_write_c1_tag, rf_write_c2_tag, rf_write_c3_tag;
+  wire  [127:0] rf_write_c0_value, rf_write_c1_value, rf_write_c2_value, rf_write_c3_value;
+  logic [1:0]   rf_grant_c0, rf_grant_c1, rf_grant_c2, rf_grant_c3;
+
+  logic [7:0]   axi_awaddr;
+  logic         axi_awvalid;
+  wire          axi_awready;
+  logic [31:0]  axi_wdata;
+  logic         axi_wvalid;
+  wire          axi_wready;
+  wire  [1:0]   axi_bresp;
+  wire          axi_bvalid;
+  logic         axi_bready;
+  logic [7:0]   axi_araddr;
+  logic         axi_arvalid;
+  wire          axi_arready;
+  wire  [31:0]  axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rvalid;
+  logic         axi_rready;
+
+  maradi_opn dut (.*);
+
+  // PER-CLUSTER VIEWS
+  logic [1:0]   copy_valid [4];
+  logic [127:0] copy_value [4];
+  logic [19:0]  copy_tag   [4];
+  logic [3:0]   copy_dest  [4];
+  logic         lookahead  [4];
+  logic [1:0]   grant      [4];
+  logic [2:0]   credit_out [4];
+  logic [1:0]   wake_valid [4];
+  logic [19:0]  wake_tag   [4];
+  logic [1:0]   rf_valid   [4];
+  logic [19:0]  rf_tag     [4];
+  logic [127:0] rf_value   [4];
+
+  assign copy_c0_valid = copy_valid[0];
+  assign copy_c1_valid = copy_valid[1];
+  assign copy_c2_valid = copy_valid[2];
+  assign copy_c3_valid = copy_valid[3];
+  assign copy_c0_value = copy_value[0];
+  assign copy_c1_value = copy_value[1];
+  assign copy_c2_value = copy_value[2];
+  assign copy_c3_value = copy_value[3];
+  assign copy_c0_tag = copy_tag[0];
+  assign copy_c1_tag = copy_tag[1];
+  assign copy_c2_tag = copy_tag[2];
+  assign copy_c3_tag = copy_tag[3];
+  assign copy_c0_dest = copy_dest[0];
+  assign copy_c1_dest = copy_dest[1];
+  assign copy_c2_dest = copy_dest[2];
+  assign copy_c3_dest = copy_dest[3];
+  assign copy_c0_lookahead = lookahead[0];
+  assign copy_c1_lookahead = lookahead[1];
+  assign copy_c2_lookahead = lookahead[2];
+  assign copy_c3_lookahead = lookahead[3];
+  assign rf_grant_c0 = grant[0];
+  assign rf_grant_c1 = grant[1];
+  assign rf_grant_c2 = grant[2];
+  assign rf_grant_c3 = grant[3];
+
+  assign credit_out[0] = credit_c0_return;
+  assign credit_out[1] = credit_c1_return;
+  assign credit_out[2] = credit_c2_return;
+  assign credit_out[3] = credit_c3_return;
+  assign wake_valid[0] = wakeup_c0_valid;
+  assign wake_valid[1] = wakeup_c1_valid;
+  assign wake_valid[2] = wakeup_c2_valid;
+  assign wake_valid[3] = wakeup_c3_valid;
+  assign wake_tag[0] = wakeup_c0_tag;
+  assign wake_tag[1] = wakeup_c1_tag;
+  assign wake_tag[2] = wakeup_c2_tag;
+  assign wake_tag[3] = wakeup_c3_tag;
+  assign rf_valid[0] = rf_write_c0_valid;
+  assign rf_valid[1] = rf_write_c1_valid;
+  assign rf_valid[2] = rf_write_c2_valid;
+  assign rf_valid[3] = rf_write_c3_valid;
+  assign rf_tag[0] = rf_write_c0_tag;
+  assign rf_tag[1] = rf_write_c1_tag;
+  assign rf_tag[2] = rf_write_c2_tag;
+  assign rf_tag[3] = rf_write_c3_tag;
+  assign rf_value[0] = rf_write_c0_value;
+  assign rf_value[1] = rf_write_c1_value;
+  assign rf_value[2] = rf_write_c2_value;
+  assign rf_value[3] = rf_write_c3_value;
+
+  // RUN STATE
+  opn_ref_model model;
+  real          period_ns;
+  string        test_name;
+  int           seed;
+  int           fails;
+  longint       cyc;
+  bit           compare_on;
+  longint unsigned rng_state;
+
+  function automatic longint unsigned rnd64();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd(int n);
+    return int'(rnd64() % longint'(n));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rnd(100) < percent;
+  endfunction
+
+  function automatic void fail(string msg);
+    fails++;
+    $display("BENCH FAIL cycle %0d: %s", cyc, msg);
+    if (fails >= MAX_FAILS) begin
+      $display("BENCH FAIL stopping after %0d failures", fails);
+      $finish;
+    end
+  endfunction
+
+  // CLOCKS
+  // cfg_clk toggles at every core_clk rising edge, in the same time step, so its rising
+  // edges fall exactly on every second core_clk rising edge.
+  initial begin
+    core_clk = 0;
+    cfg_clk  = 0;
+    scan_clk = 0;
+    period_ns = 1.0714;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1;
+      cfg_clk  = !cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    #(period_ns * MAX_CYCLES);
+    $display("BENCH FAIL watchdog expired after %0d cycles in test %s", MAX_CYCLES, test_name);
+    $finish;
+  end
+
+  // CLUSTER TRAFFIC
+  typedef enum int {M_IDLE, M_WORKLOAD, M_SINGLE, M_RANDOM, M_SPREAD} traffic_t;
+  typedef enum int {G_HIGH, G_LOW, G_TOGGLE, G_RANDOM} grant_mode_t;
+
+  typedef struct {
+    longint   at;
+    int       src;
+    int       lane;
+    int       dst;
+    bit       no_lookahead;
+    bit       expect_lost;
+  } oneshot_t;
+
+  traffic_t    mode       [4];
+  grant_mode_t grant_mode [4];
+  int          single_dest [4];
+  int          rate       [4];        // percent per lane in M_RANDOM
+  int          spread_ptr [4];
+  int          extra_lookahead;       // percent of cycles with a spare lookahead
+  bit          junk;                  // drive garbage copies while the core is in reset
+  oneshot_t    oneshots [$];
+
+  int          credits [4][3];        // cluster credit counters, by relation r-1
+  bit          plan_valid [4][2];
+  int          plan_dst   [4][2];
+  bit          plan_lost  [4][2];
+  bit          plan_no_la [4];
+  logic [63:0] plan_value [4][2];
+  bit          la_forced_low [4];
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic [1:0]  src;
+    logic        lane;
+    logic [63:0] value;
+    logic [9:0]  tag;
+    longint      sent;
+    bit          expect_lost;
+    bit          woken;
+    logic        bank;
+    longint      wake;
+  } record_t;
+
+  record_t     inflight [int];        // key dst*1024+tag
+  int          free_tags [4][$];
+  int          order_q   [4][4][$];   // tags from src to dst in send order
+  int          bank_q    [4][2][$];   // tags landed in each bank, in landing order
+  bit          grant_hist [4][2][4];  // by cycle modulo 4
+
+  longint      sent_count, delivered_count, woken_count, lost_sent;
+  longint      window_start, window_end, window_writes;
+  longint      pair_wakeups [4][4];
+  longint      pair_window_start, pair_window_end;
+  int          max_latency, min_distance, max_distance;
+  int          lat_hist_bad;
+  bit          check_isolated_latency;
+  longint      last_copy_cycle;
+  longint      first_copy_after_reset;
+  longint      sent_on_link [12];
+
+  // reset tracking
+  bit          core_quiet, cfg_quiet;
+  longint      core_release_edge;
+  bit          core_release_known;
+  bit          prev_core_rst_n, prev_cfg_rst_n;
+
+  function automatic void reset_tags();
+    for (int d = 0; d < 4; d++) begin
+      free_tags[d].delete();
+      for (int t = 0; t < 1024; t++) free_tags[d].push_back(t);
+      for (int t = 1023; t > 0; t--) begin
+        int j, x;
+        j = rnd(t + 1);
+        x = free_tags[d][t];
+        free_tags[d][t] = free_tags[d][j];
+        free_tags[d][j] = x;
+      end
+    end
+  endfunction
+
+  function automatic void flush_scoreboard();
+    inflight.delete();
+    for (int s = 0; s < 4; s++)
+      for (int d = 0; d < 4; d++) order_q[s][d].delete();
+    for (int d = 0; d < 4; d++) begin
+      bank_q[d][0].delete();
+      bank_q[d][1].delete();
+    end
+    reset_tags();
+  endfunction
+
+  // copies that were meant to be lost give their tags back once the port is quiet
+  function automatic void forget_lost();
+    int keys [$];
+    foreach (inflight[key]) if (inflight[key].expect_lost) keys.push_back(key);
+    foreach (keys[i]) begin
+      free_tags[keys[i] / 1024].push_back(keys[i] % 1024);
+      inflight.delete(keys[i]);
+    end
+  endfunction
+
+  function automatic int pending_copies();
+    int n;
+    n = 0;
+    foreach (inflight[key]) if (!inflight[key].expect_lost) n++;
+    return n;
+  endfunction
+
+  // AXI MASTER
+  typedef struct {
+    logic [7:0]  addr;
+    logic [31:0] data;
+  } axi_op_t;
+
+  axi_op_t     wr_ops [$];
+  axi_op_t     rd_ops [$];
+  bit          wr_busy, wr_taken, rd_busy, rd_taken;
+  int          wr_done_count, rd_done_count;
+  logic [1:0]  wr_last_resp, rd_last_resp;
+  logic [31:0] rd_last_data;
+  bit          rready_hold, bready_hold;
+  bit          clear_race_armed;      // schedule a lost copy at the edge where an ERROR clear acts
+  int          clear_race_src, clear_race_dst;
+
+  // ONE CYCLE
+  // Called at the falling edge of core_clk in cycle cyc. Inputs of the cycle are driven here,
+  // outputs are checked a quarter period later, then the clusters plan the next cycle and the
+  // model takes the edge that ends the cycle.
+  task automatic step();
+    bit first_half;
+
+    first_half = cfg_clk;
+    drive_core_inputs();
+    if (first_half) drive_axi();
+    model.set_core_pin(core_rst_n);
+    model.set_cfg_pin(cfg_rst_n);
+
+    #(period_ns / 4.0);
+    if (compare_on) begin
+      compare_core();
+      compare_axi();
+    end
+    check_properties();
+    if (first_half) sample_axi();
+    count_credits();
+    plan_next();
+    model_inputs();
+    model.edge_step(!first_half);
+    while (model.notes.size() > 0) fail(model.notes.pop_front());
+
+    @(negedge core_clk);
+    cyc++;
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) step();
+  endtask
+
+  // INPUT DRIVE
+
+  function automatic void drive_core_inputs();
+    bit fall;
+
+    fall = prev_core_rst_n && !core_rst_n;
+    if (fall) begin
+      flush_scoreboard();
+      core_quiet = 1;
+      core_release_known = 0;
+      oneshots.delete();
+    end
+    if (!prev_core_rst_n && core_rst_n) begin
+      core_release_edge  = cyc + 1;
+      core_release_known = 1;
+    end
+    if (!cfg_rst_n) cfg_quiet = 1;
+    prev_core_rst_n = core_rst_n;
+    prev_cfg_rst_n  = cfg_rst_n;
+
+    for (int n = 0; n < 4; n++) begin
+      copy_valid[n] = 0;
+      for (int k = 0; k < 2; k++) begin
+        if (!core_rst_n) plan_valid[n][k] = 0;
+        if (plan_valid[n][k]) begin
+          record_t rec;
+          int      tag, dst;
+          dst = plan_dst[n][k];
+          copy_valid[n][k] = 1;
+          copy_value[n][64*k +: 64] = plan_value[n][k];
+          copy_dest[n][2*k +: 2] = dst[1:0];
+          if (dst == n) begin
+            copy_tag[n][10*k +: 10] = 10'(rnd(1024));
+          end else begin
+            if (free_tags[dst].size() == 0) begin
+              fail("bench ran out of tags");
+              tag = 0;
+            end else begin
+              tag = free_tags[dst].pop_front();
+            end
+            copy_tag[n][10*k +: 10] = 10'(tag);
+            rec = '{src: 2'(n), lane: 1'(k), value: plan_value[n][k], tag: 10'(tag), sent: cyc,
+                    expect_lost: plan_lost[n][k], woken: 0, bank: 0, wake: 0};
+            inflight[dst * 1024 + tag] = rec;
+            if (!plan_lost[n][k]) order_q[n][dst].push_back(tag);
+            else lost_sent++;
+            sent_count++;
+            sent_on_link[link_index(n, n ^ dst)]++;
+            last_copy_cycle = cyc;
+            if (core_release_known && first_copy_after_reset < 0) first_copy_after_reset = cyc;
+          end
+        end
+        plan_valid[n][k] = 0;
+      end
+
+      if (copy_valid[n] != 0 && !lookahead[n] && !plan_no_la[n])
+        fail($sformatf("cluster %0d sent a copy without its lookahead", n));
+
+      // garbage while the core is in reset, up to the second cycle after the release edge
+      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 1))) begin
+        copy_valid[n] = 2'(rnd(4));
+        copy_value[n] = {rnd64(), rnd64()};
+        copy_tag[n]   = 20'(rnd64());
+        copy_dest[n]  = 4'(rnd(16));
+      end
+
+      case (grant_mode[n])
+        G_HIGH:   grant[n] = 2'b11;
+        G_LOW:    grant[n] = 2'b00;
+        G_TOGGLE: grant[n] = {1'(cyc[0] ^ n[0]), 1'(!(cyc[0] ^ n[0]))};
+        default:  grant[n] = {chance(70), chance(70)};
+      endcase
+      grant_hist[n][0][cyc % 4] = grant[n][0];
+      grant_hist[n][1][cyc % 4] = grant[n][1];
+    end
+  endfunction
+
+  function automatic void drive_axi();
+    if (!cfg_rst_n) begin
+      axi_awvalid = 0;
+      axi_wvalid  = 0;
+      axi_arvalid = 0;
+      axi_bready  = 0;
+      axi_rready  = 0;
+      wr_busy  = 0;
+      wr_taken = 0;
+      rd_busy  = 0;
+      rd_taken = 0;
+      return;
+    end
+
+    if (wr_busy && wr_taken) begin
+      axi_awvalid = 0;
+      axi_wvalid  = 0;
+    end else if (!wr_busy && wr_ops.size() > 0) begin
+      axi_op_t op;
+      op = wr_ops.pop_front();
+      axi_awaddr  = op.addr;
+      axi_wdata   = op.data;
+      axi_awvalid = 1;
+      axi_wvalid  = 1;
+      wr_busy  = 1;
+      wr_taken = 0;
+    end
+
+    if (rd_busy && rd_taken) begin
+      axi_arvalid = 0;
+    end else if (!rd_busy && rd_ops.size() > 0) begin
+      axi_op_t op;
+      op = rd_ops.pop_front();
+      axi_araddr  = op.addr;
+      axi_arvalid = 1;
+      rd_busy  = 1;
+      rd_taken = 0;
+    end
+
+    axi_bready = !bready_hold;
+    axi_rready = !rready_hold;
+  endfunction
+
+  function automatic void sample_axi();
+    if (!cfg_rst_n) return;
+    if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
+    if (axi_awvalid && axi_awready) begin
+      if (!wr_busy || wr_taken) fail("axi_awready without a pending write");
+      wr_taken = 1;
+      if (clear_race_armed) begin
+        // the write takes effect two core cycles on and acts one more later, so a copy
+        // lost two cycles from now sets its bit at the same edge as the clear
+        oneshots.push_back('{at: cyc + 2, src: clear_race_src, lane: 0, dst: clear_race_dst,
+                             no_lookahead: 1, expect_lost: 1});
+        clear_race_armed = 0;
+      end
+    end
+    if (axi_arvalid && axi_arready) begin
+      if (!rd_busy || rd_taken) fail("axi_arready without a pending read");
+      rd_taken = 1;
+    end
+    if (axi_bvalid && !(wr_busy && wr_taken)) fail("axi_bvalid without an accepted write");
+    if (axi_rvalid && !(rd_busy && rd_taken)) fail("axi_rvalid without an accepted read");
+    if (axi_bvalid && axi_bready && wr_busy && wr_taken) begin
+      wr_last_resp = axi_bresp;
+      wr_busy = 0;
+      wr_taken = 0;
+      wr_done_count++;
+    end
+    if (axi_rvalid && axi_rready && rd_busy && rd_taken) begin
+      rd_last_resp = axi_rresp;
+      rd_last_data = axi_rdata;
+      rd_busy = 0;
+      rd_taken = 0;
+      rd_done_count++;
+    end
+  endfunction
+
+  function automatic void model_inputs();
+    for (int n = 0; n < 4; n++) begin
+      model.copy_valid[n] = copy_valid[n];
+      model.copy_value[n] = copy_value[n];
+      model.copy_tag[n]   = copy_tag[n];
+      model.copy_dest[n]  = copy_dest[n];
+      model.lookahead[n]  = lookahead[n];
+      model.grant[n]      = grant[n];
+    end
+    model.awaddr  = axi_awaddr;
+    model.awvalid = axi_awvalid;
+    model.wdata   = axi_wdata;
+    model.wvalid  = axi_wvalid;
+    model.bready  = axi_bready;
+    model.araddr  = axi_araddr;
+    model.arvalid = axi_arvalid;
+    model.rready  = axi_rready;
+  endfunction
+
+  // CLUSTER MODELS
+
+  function automatic void count_credits();
+    for (int n = 0; n < 4; n++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (!core_rst_n) begin
+          credits[n][r] = 0;
+        end else begin
+          credits[n][r] += credit_out[n][r];
+          if (credits[n][r] > LINK_DEPTH)
+            fail($sformatf("cluster %0d holds %0d credits for cluster %0d, above LINK_DEPTH", n, credits[n][r], n ^ (r + 1)));
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit take_credit(int n, int dst);
+    int r;
+    r = (n ^ dst) - 1;
+    if (credits[n][r] <= 0) return 0;
+    credits[n][r]--;
+    return 1;
+  endfunction
+
+  // choose the copies of cycle cyc+1 and drive the lookahead of cycle cyc
+  function automatic void plan_next();
+    longint next;
+    next = cyc + 1;
+    for (int n = 0; n < 4; n++) begin
+      plan_no_la[n] = 0;
+      for (int k = 0; k < 2; k++) begin
+        plan_valid[n][k] = 0;
+        plan_lost[n][k]  = 0;
+      end
+    end
+
+    for (int i = 0; i < oneshots.size(); i++) begin
+      oneshot_t o;
+      o = oneshots[i];
+      if (o.at == next) begin
+        if (o.dst != o.src && !take_credit(o.src, o.dst))
+          fail($sformatf("bench has no credit for a scheduled copy from %0d to %0d", o.src, o.dst));
+        plan_valid[o.src][o.lane] = 1;
+        plan_dst[o.src][o.lane]   = o.dst;
+        plan_lost[o.src][o.lane]  = o.expect_lost;
+        plan_value[o.src][o.lane] = rnd64();
+        if (o.no_lookahead) plan_no_la[o.src] = 1;
+        oneshots.delete(i);
+        i--;
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      if (!core_rst_n) continue;
+      for (int k = 0; k < 2; k++) begin
+        int dst;
+        if (plan_valid[n][k]) continue;
+        dst = -1;
+        case (mode[n])
+          M_WORKLOAD: dst = n ^ (1 + int'((next + k) % 3));
+          M_SINGLE:   dst = single_dest[n];
+          M_RANDOM:   if (chance(rate[n])) dst = n ^ (1 + rnd(3));
+          M_SPREAD: begin
+            for (int j = 0; j < 3; j++) begin
+              int r;
+              r = (spread_ptr[n] + j) % 3;
+              if (credits[n][r] > 0) begin
+                dst = n ^ (r + 1);
+                spread_ptr[n] = (r + 1) % 3;
+                break;
+              end
+            end
+          end
+          default: dst = -1;
+        endcase
+        if (dst >= 0 && take_credit(n, dst)) begin
+          plan_valid[n][k] = 1;
+          plan_dst[n][k]   = dst;
+          plan_value[n][k] = rnd64();
+        end
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      bit any;
+      any = plan_valid[n][0] || plan_valid[n][1];
+      if (plan_no_la[n]) lookahead[n] = 0;
+      else lookahead[n] = any || (core_rst_n && extra_lookahead > 0 && chance(extra_lookahead));
+      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 1))) lookahead[n] = 1;
+    end
+  endfunction
+
+  // COMPARISON WITH THE MODEL
+
+  function automatic void compare_core();
+    for (int n = 0; n < 4; n++) begin
+      if (credit_out[n] !== model.out_credit(n))
+        fail($sformatf("credit_c%0d_return is %b, model %b", n, credit_out[n], model.out_credit(n)));
+      for (int k = 0; k < 2; k++) begin
+        bit    mv;
+        copy_t mc;
+        mv = model.out_wakeup_valid(n, k);
+        if (wake_valid[n][k] !== mv)
+          fail($sformatf("wakeup_c%0d_valid[%0d] is %b, model %b", n, k, wake_valid[n][k], mv));
+        else if (mv && wake_tag[n][10*k +: 10] !== model.out_wakeup_tag(n, k))
+          fail($sformatf("wakeup_c%0d_tag[%0d] is %0d, model %0d", n, k, wake_tag[n][10*k +: 10], model.out_wakeup_tag(n, k)));
+        mv = model.out_rf_valid(n, k);
+        mc = model.out_rf(n, k);
+        if (rf_valid[n][k] !== mv)
+          fail($sformatf("rf_write_c%0d_valid[%0d] is %b, model %b", n, k, rf_valid[n][k], mv));
+        else if (mv && (rf_tag[n][10*k +: 10] !== mc.tag || rf_value[n][64*k +: 64] !== mc.value))
+          fail($sformatf("rf_write_c%0d lane %0d carries tag %0d value %h, model tag %0d value %h",
+                         n, k, rf_tag[n][10*k +: 10], rf_value[n][64*k +: 64], mc.tag, mc.value));
+      end
+    end
+  endfunction
+
+  function automatic void compare_axi();
+    if (axi_awready !== model.out_awready()) fail($sformatf("axi_awready is %b, model %b", axi_awready, model.out_awready()));
+    if (axi_wready !== model.out_awready())  fail($sformatf("axi_wready is %b, model %b", axi_wready, model.out_awready()));
+    if (axi_arready !== model.out_arready()) fail($sformatf("axi_arready is %b, model %b", axi_arready, model.out_arready()));
+    if (axi_bvalid !== model.out_bvalid())   fail($sformatf("axi_bvalid is %b, model %b", axi_bvalid, model.out_bvalid()));
+    if (axi_rvalid !== model.out_rvalid())   fail($sformatf("axi_rvalid is %b, model %b", axi_rvalid, model.out_rvalid()));
+    if (model.out_bvalid() && axi_bresp !== model.bresp)
+      fail($sformatf("axi_bresp is %b, model %b", axi_bresp, model.bresp));
+    if (model.out_rvalid() && axi_rresp !== model.rresp)
+      fail($sformatf("axi_rresp is %b, model %b", axi_rresp, model.rresp));
+    if (model.out_rvalid() && model.rdata_known && axi_rdata !== model.rdata)
+      fail($sformatf("axi_rdata is %h, model %h", axi_rdata, model.rdata));
+  endfunction
+
+  // PROPERTIES CHECKED WITHOUT THE MODEL
+
+  function automatic void check_properties();
+    // reset windows
+    if (core_quiet) begin
+      for (int n = 0; n < 4; n++)
+        if (credit_out[n] != 0 || wake_valid[n] != 0 || rf_valid[n] != 0)
+          if (compare_on) fail($sformatf("cluster %0d outputs active during the core reset", n));
+      if (core_release_known && cyc >= core_release_edge + 3) core_quiet = 0;
+    end else if (core_release_known && cyc == core_release_edge + 4) begin
+      for (int n = 0; n < 4; n++)
+        if (credit_out[n] !== 3'b111) fail($sformatf("cluster %0d: first initial credit missing in cycle e+4", n));
+    end
+    if (core_release_known && cyc < core_release_edge + 4) begin
+      for (int n = 0; n < 4; n++)
+        if (compare_on && credit_out[n] != 0) fail($sformatf("cluster %0d: credit before cycle e+4", n));
+    end
+    if (cfg_quiet) begin
+      if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid)
+        if (compare_on) fail("AXI ready or valid high during the cfg reset");
+      if (cfg_rst_n) cfg_quiet = 0;
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      // register-file writes, in bank order and against the grant two cycles before
+      for (int k = 0; k < 2; k++) begin
+        if (rf_valid[n][k] === 1'b1) begin
+          int      tag, key;
+          record_t rec;
+          delivered_count++;
+          if (cyc >= window_start && cyc < window_end) window_writes++;
+          if (!grant_hist[n][k][(cyc + 2) % 4])
+            fail($sformatf("rf_write_c%0d lane %0d without a grant two cycles before", n, k));
+          tag = rf_tag[n][10*k +: 10];
+          key = n * 1024 + tag;
+          if (bank_q[n][k].size() == 0 || bank_q[n][k][0] != tag) begin
+            fail($sformatf("rf_write_c%0d lane %0d tag %0d out of landing order", n, k, tag));
+          end else begin
+            void'(bank_q[n][k].pop_front());
+            rec = inflight[key];
+            if (rf_value[n][64*k +: 64] !== rec.value)
+              fail($sformatf("rf_write_c%0d lane %0d tag %0d value %h, sent %h", n, k, tag, rf_value[n][64*k +: 64], rec.value));
+            if (cyc - rec.wake < 4)
+              fail($sformatf("rf_write_c%0d tag %0d only %0d cycles after its wakeup", n, tag, cyc - rec.wake));
+            if (int'(cyc - rec.wake) < min_distance) min_distance = int'(cyc - rec.wake);
+            if (int'(cyc - rec.wake) > max_distance) max_distance = int'(cyc - rec.wake);
+            inflight.delete(key);
+            free_tags[n].push_back(tag);
+          end
+        end
+      end
+
+      // wakeups against the copies sent
+      for (int k = 0; k < 2; k++) begin
+        if (wake_valid[n][k] === 1'b1) begin
+          int      tag, key, src;
+          record_t rec;
+          tag = wake_tag[n][10*k +: 10];
+          key = n * 1024 + tag;
+          woken_count++;
+          if (!inflight.exists(key) || inflight[key].woken) begin
+            fail($sformatf("wakeup_c%0d lane %0d tag %0d matches no copy in flight", n, k, tag));
+            continue;
+          end
+          rec = inflight[key];
+          src = rec.src;
+          if (rec.expect_lost) fail($sformatf("copy from %0d to %0d tag %0d arrived but should have been lost", src, n, tag));
+          if (order_q[src][n].size() == 0 || order_q[src][n][0] != tag)
+            fail($sformatf("copy from %0d to %0d tag %0d woke out of order", src, n, tag));
+          else
+            void'(order_q[src][n].pop_front());
+          rec.woken = 1;
+          rec.bank  = 1'(k);
+          rec.wake  = cyc;
+          inflight[key] = rec;
+          bank_q[n][k].push_back(tag);
+          if (int'(cyc - rec.sent) > max_latency) max_latency = int'(cyc - rec.sent);
+          if (check_isolated_latency && cyc - rec.sent != 6)
+            fail($sformatf("isolated copy from %0d to %0d woke after %0d cycles, not 6", src, n, cyc - rec.sent));
+          if (cyc >= pair_window_start && cyc < pair_window_end) pair_wakeups[src][n]++;
+        end
+      end
+    end
+  endfunction
+
+  // RUN CONTROL
+
+  task automatic set_traffic(traffic_t m);
+    for (int n = 0; n < 4; n++) mode[n] = m;
+  endtask
+
+  task automatic set_grants(grant_mode_t g);
+    for (int n = 0; n < 4; n++) grant_mode[n] = g;
+  endtask
+
+  // stop sending, open the grants and wait for every copy to reach its register file
+  task automatic drain(int limit = 1500);
+    int waited;
+    set_traffic(M_IDLE);
+    set_grants(G_HIGH);
+    waited = 0;
+    while ((pending_copies() > 0 || oneshots.size() > 0) && waited < limit) begin
+      step();
+      waited++;
+    end
+    run(12);
+    if (pending_copies() > 0)
+      fail($sformatf("%0d copies never reached the register file", pending_copies()));
+    forget_lost();
+  endtask
+
+  task automatic reset_core(int low_cycles);
+    core_rst_n = 0;
+    run(low_cycles);
+    core_rst_n = 1;
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 0;
+    cfg_rst_n  = 0;
+    run(6);
+    compare_on = 1;
+    run(2);
+    core_rst_n = 1;
+    cfg_rst_n  = 1;
+    run(24);
+  endtask
+
+  // send one copy at cycle cyc+2, with its lookahead unless told otherwise
+  task automatic send_one(int src, int lane, int dst, bit no_lookahead = 0, bit expect_lost = 0);
+    oneshots.push_back('{at: cyc + 2, src: src, lane: lane, dst: dst, no_lookahead: no_lookahead,
+                         expect_lost: expect_lost});
+  endtask
+
+  // AXI ACCESS
+
+  task automatic axi_write(logic [7:0] addr, logic [31:0] data, output logic [1:0] resp);
+    int target;
+    target = wr_done_count + 1;
+    wr_ops.push_back('{addr: addr, data: data});
+    while (wr_done_count < target) step();
+    resp = wr_last_resp;
+  endtask
+
+  task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int target;
+    target = rd_done_count + 1;
+    rd_ops.push_back('{addr: addr, data: 0});
+    while (rd_done_count < target) step();
+    data = rd_last_data;
+    resp = rd_last_resp;
+  endtask
+
+  task automatic write_expect(logic [7:0] addr, logic [31:0] data, logic [1:0] exp_resp);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== exp_resp)
+      fail($sformatf("write of %h to 0x%02h answered %b, expected %b", data, addr, resp, exp_resp));
+  endtask
+
+  task automatic read_expect(logic [7:0] addr, logic [31:0] exp_data, logic [1:0] exp_resp);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_read(addr, data, resp);
+    if (resp !== exp_resp || data !== exp_data)
+      fail($sformatf("read of 0x%02h gave %h/%b, expected %h/%b", addr, data, resp, exp_data, exp_resp));
+  endtask
+
+  task automatic read_value(logic [7:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("read of 0x%02h answered %b", addr, resp));
+  endtask
+
+  // wait until the gates of the given partitions have closed in the model
+  task automatic wait_gates_closed(int a, int b);
+    int waited;
+    waited = 0;
+    while ((model.gate_en[a] || model.gate_en[b]) && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (model.gate_en[a] || model.gate_en[b]) fail("gates never closed");
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    set_grants(G_HIGH);
+    set_traffic(M_WORKLOAD);
+    run(500);
+    window_start  = cyc;
+    window_end    = cyc + 2000;
+    window_writes = 0;
+    run(2000);
+    $display("FIGURE copies_per_cycle %0.3f", real'(window_writes) / 2000.0);
+    drain();
+  endtask
+
+  task automatic test_latency();
+    set_grants(G_HIGH);
+    check_isolated_latency = 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 1; r <= 3; r++) begin
+        for (int k = 0; k < 2; k++) begin
+          wait_gates_closed(s, s ^ r);
+          run(4);
+          send_one(s, k, s ^ r);
+          run(20);
+        end
+      end
+    end
+    drain();
+    check_isolated_latency = 0;
+    $display("wakeup to register-file write distance: min %0d max %0d cycles", min_distance, max_distance);
+    if (min_distance != 4) fail($sformatf("wakeup to RF write distance into an empty bank is %0d, not 4", min_distance));
+    $display("FIGURE wakeup_latency_cycles %0d", max_latency);
+  endtask
+
+  task automatic test_single_link();
+    int  pairs [4][2] = '{'{0, 1}, '{1, 3}, '{2, 1}, '{3, 0}};
+    real worst;
+    worst = 1.0e9;
+    set_grants(G_HIGH);
+    foreach (pairs[i]) begin
+      int  s, d;
+      real rate_seen;
+      s = pairs[i][0];
+      d = pairs[i][1];
+      single_dest[s] = d;
+      mode[s] = M_SINGLE;
+      pair_wakeups[s][d] = 0;
+      run(100);
+      pair_window_start = cyc;
+      pair_window_end   = cyc + 300;
+      run(300);
+      rate_seen = real'(pair_wakeups[s][d]) / 300.0;
+      $display("link %0d to %0d: %0.3f copies per cycle", s, d, rate_seen);
+      if (rate_seen < worst) worst = rate_seen;
+      drain();
+    end
+    $display("FIGURE link_copies_per_cycle %0.3f", worst);
+  endtask
+
+  task automatic test_grants_toggle();
+    set_grants(G_TOGGLE);
+    for (int n = 0; n < 4; n++) rate[n] = 90;
+    set_traffic(M_RANDOM);
+    run(1200);
+    set_traffic(M_WORKLOAD);
+    run(600);
+    drain();
+    $display("copies sent %0d, delivered %0d", sent_count, delivered_count);
+  endtask
+
+  task automatic test_grants_held();
+    set_traffic(M_WORKLOAD);
+    set_grants(G_LOW);
+    run(450);
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 3; r++)
+        if (credits[n][r] != 0) fail($sformatf("cluster %0d still holds credits after the grants were held off", n));
+    set_grants(G_HIGH);
+    run(400);
+    grant_mode[1] = G_LOW;
+    grant_mode[2] = G_TOGGLE;
+    run(400);
+    grant_mode[0] = G_LOW;
+    grant_mode[1] = G_HIGH;
+    run(300);
+    drain();
+    $display("copies sent %0d, delivered %0d", sent_count, delivered_count);
+  endtask
+
+  task automatic test_core_reset();
+    // traffic, errors and counts before the reset
+    set_grants(G_RANDOM);
+    for (int n = 0; n < 4; n++) rate[n] = 60;
+    set_traffic(M_RANDOM);
+    write_expect(8'h00, 32'h2, RESP_OKAY);
+    send_one(2, 1, 2);
+    run(300);
+    read_expect(8'h08, 32'h04, RESP_OKAY);
+
+    // reset in mid-traffic, with register accesses while it is held
+    junk = 1;
+    core_rst_n = 0;
+    run(4);
+    read_expect(8'h00, 32'h2, RESP_OKAY);
+    read_expect(8'h08, 32'h0, RESP_SLVERR);
+    read_expect(8'h4C, 32'h0, RESP_SLVERR);
+    write_expect(8'h04, 32'h1, RESP_SLVERR);
+    write_expect(8'h08, 32'hFF, RESP_SLVERR);
+    write_expect(8'h00, 32'h3, RESP_OKAY);
+    read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
+    read_expect(8'h00, 32'h3, RESP_OKAY);
+    run(4);
+    set_traffic(M_WORKLOAD);
+    set_grants(G_HIGH);
+    first_copy_after_reset = -1;
+    core_rst_n = 1;
+    run(30);
+    junk = 0;
+    if (first_copy_after_reset != core_release_edge + 5)
+      fail($sformatf("first copy after the reset went in cycle %0d, expected e+5 = %0d", first_copy_after_reset, core_release_edge + 5));
+    read_expect(8'h08, 32'h0, RESP_OKAY);
+    run(200);
+    drain();
+
+    // second reset, then idle ports well after the release before the first copy
+    core_rst_n = 0;
+    run(3);
+    core_rst_n = 1;
+    run(60);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
+    for (int s = 0; s < 4; s++)
+      for (int r = 1; r <= 3; r++) send_one(s, r & 1, s ^ r);
+    drain(200);
+    set_traffic(M_WORKLOAD);
+    set_grants(G_HIGH);
+    run(200);
+    drain();
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] saved [12];
+    logic [31:0] value;
+
+    set_grants(G_RANDOM);
+    for (int n = 0; n < 4; n++) rate[n] = 70;
+    set_traffic(M_RANDOM);
+    run(100);
+
+    // reset while a read waits for its ready
+    rready_hold = 1;
+    rd_ops.push_back('{addr: 8'h0C, data: 0});
+    run(16);
+    if (!axi_rvalid) fail("read data not waiting before the cfg reset");
+    cfg_rst_n = 0;
+    run(30);
+    rready_hold = 0;
+    rd_ops.delete();
+    cfg_rst_n = 1;
+    wr_ops.push_back('{addr: 8'h00, data: 32'h2});
+    while (wr_busy || wr_ops.size() > 0) step();
+    if (wr_last_resp !== RESP_OKAY) fail("first write after the cfg reset not OKAY");
+    read_expect(8'h00, 32'h2, RESP_OKAY);
+    run(100);
+
+    // commands issued before a cfg reset must not repeat after it
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    write_expect(8'h08, 32'h0, RESP_OKAY);
+    send_one(1, 0, 1);
+    run(100);
+    read_expect(8'h08, 32'h2, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), saved[i]);
+    set_traffic(M_IDLE);
+    run(20);
+    cfg_rst_n = 0;
+    run(12);
+    set_traffic(M_RANDOM);
+    run(20);
+    cfg_rst_n = 1;
+    run(8);
+    read_expect(8'h00, 32'h0, RESP_OKAY);
+    read_expect(8'h08, 32'h2, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), saved[i], RESP_OKAY);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), value);
+    write_expect(8'h08, 32'hFF, RESP_OKAY);
+    read_expect(8'h08, 32'h0, RESP_OKAY);
+    drain();
+  endtask
+
+  task automatic test_protocol_errors();
+    set_grants(G_HIGH);
+    run(40);
+
+    // a copy without its lookahead into an idle port
+    wait_gates_closed(1, 2);
+    send_one(1, 0, 2, 1, 1);
+    run(20);
+    read_expect(8'h08, 32'h20, RESP_OKAY);
+
+    // a copy to its own cluster beside a normal one
+    send_one(3, 1, 3);
+    send_one(3, 0, 0);
+    run(20);
+    read_expect(8'h08, 32'h28, RESP_OKAY);
+
+    // copies without lookahead right behind an accepted one
+    wait_gates_closed(0, 2);
+    oneshots.push_back('{at: cyc + 2, src: 0, lane: 0, dst: 2, no_lookahead: 0, expect_lost: 0});
+    oneshots.push_back('{at: cyc + 3, src: 0, lane: 1, dst: 2, no_lookahead: 1, expect_lost: 0});
+    oneshots.push_back('{at: cyc + 4, src: 0, lane: 0, dst: 1, no_lookahead: 1, expect_lost: 0});
+    run(30);
+    read_expect(8'h08, 32'h28, RESP_OKAY);
+
+    // write-1 clears one bit at a time
+    write_expect(8'h08, 32'h20, RESP_OKAY);
+    read_expect(8'h08, 32'h08, RESP_OKAY);
+    write_expect(8'h08, 32'h08, RESP_OKAY);
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+
+    // a set at the edge where the clear acts wins
+    wait_gates_closed(2, 3);
+    send_one(2, 1, 3, 1, 1);
+    run(10);
+    read_expect(8'h08, 32'h40, RESP_OKAY);
+    wait_gates_closed(2, 3);
+    clear_race_src   = 2;
+    clear_race_dst   = 3;
+    clear_race_armed = 1;
+    write_expect(8'h08, 32'h40, RESP_OKAY);
+    run(4);
+    read_expect(8'h08, 32'h40, RESP_OKAY);
+    write_expect(8'h08, 32'h40, RESP_OKAY);
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+
+    // lost copies on both lanes of cluster 0
+    wait_gates_closed(0, 3);
+    send_one(0, 0, 3, 1, 1);
+    send_one(0, 1, 1, 1, 1);
+    run(10);
+    read_expect(8'h08, 32'h10, RESP_OKAY);
+    write_expect(8'h08, 32'hFFFF_FFFF, RESP_OKAY);
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+
+    set_traffic(M_WORKLOAD);
+    run(100);
+    drain();
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+    $display("copies sent without lookahead and lost: %0d, model counted %0d", lost_sent, model.lost_copies);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    set_grants(G_HIGH);
+    read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
+    read_expect(8'h0F, LINK_DEPTH, RESP_OKAY);
+    read_expect(8'h00, 32'h0, RESP_OKAY);
+    read_expect(8'h04, 32'h0, RESP_OKAY);
+    read_expect(8'h08, 32'h0, RESP_OKAY);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
+
+    // every link counts its own copies
+    write_expect(8'h00, 32'hFFFF_FFFE, RESP_OKAY);
+    read_expect(8'h00, 32'h2, RESP_OKAY);
+    for (int s = 0; s < 4; s++) begin
+      for (int r = 1; r <= 3; r++) begin
+        for (int j = 0; j <= link_index(s, r); j++) begin
+          send_one(s, j & 1, s ^ r);
+          run(3);
+        end
+      end
+    end
+    drain(300);
+    write_expect(8'h00, 32'h0, RESP_OKAY);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), i + 1, RESP_OKAY);
+
+    // count_enable and snapshots while copies flow
+    set_traffic(M_WORKLOAD);
+    run(37);
+    write_expect(8'h00, 32'h2, RESP_OKAY);
+    run(51);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), data);
+    run(23);
+    write_expect(8'h00, 32'h0, RESP_OKAY);
+    run(9);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), data);
+    write_expect(8'h00, 32'h2, RESP_OKAY);
+    for (int i = 0; i < 6; i++) begin
+      write_expect(8'h04, 32'h0, RESP_OKAY);
+      run(i);
+      read_value(8'h40 + 8'(4 * (2 * i + 1)), data);
+    end
+    drain();
+
+    // a read and a write of one register in the same cycle
+    rd_ops.push_back('{addr: 8'h00, data: 0});
+    axi_write(8'h00, 32'h1, resp);
+    while (rd_busy || rd_ops.size() > 0) step();
+    if (rd_last_data !== 32'h2) fail($sformatf("read beside a write of CTRL gave %h, expected the old 2", rd_last_data));
+    read_expect(8'h00, 32'h1, RESP_OKAY);
+    send_one(0, 0, 0);
+    send_one(2, 1, 2);
+    run(10);
+    read_expect(8'h08, 32'h05, RESP_OKAY);
+    rd_ops.push_back('{addr: 8'h08, data: 0});
+    axi_write(8'h08, 32'h01, resp);
+    while (rd_busy || rd_ops.size() > 0) step();
+    if (rd_last_data !== 32'h05) fail($sformatf("read beside a clear of ERROR gave %h, expected 5", rd_last_data));
+    read_expect(8'h08, 32'h04, RESP_OKAY);
+
+    // unmapped addresses
+    read_expect(8'h10, 32'h0, RESP_SLVERR);
+    read_expect(8'h3C, 32'h0, RESP_SLVERR);
+    read_expect(8'h70, 32'h0, RESP_SLVERR);
+    read_expect(8'hFC, 32'h0, RESP_SLVERR);
+    write_expect(8'h10, 32'h3, RESP_SLVERR);
+    write_expect(8'hB0, 32'h3, RESP_SLVERR);
+    read_expect(8'h00, 32'h1, RESP_OKAY);
+    read_expect(8'h08, 32'h04, RESP_OKAY);
+
+    // gate_override keeps every gate open
+    run(40);
+    send_one(1, 0, 2, 1, 0);
+    run(20);
+    send_one(3, 1, 0, 1, 0);
+    run(20);
+    read_expect(8'h08, 32'h04, RESP_OKAY);
+    write_expect(8'h00, 32'h0, RESP_OKAY);
+    wait_gates_closed(1, 3);
+    send_one(1, 1, 3, 1, 1);
+    run(10);
+    read_expect(8'h08, 32'h24, RESP_OKAY);
+    write_expect(8'h08, 32'hFF, RESP_OKAY);
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+    drain();
+  endtask
+
+  task automatic test_isolated();
+    int sources [3] = '{0, 1, 3};
+    int written_before;
+    set_grants(G_HIGH);
+    check_isolated_latency = 1;
+    written_before = delivered_count;
+    for (int i = 0; i < 140; i++) begin
+      int s;
+      s = sources[i % 3];
+      wait_gates_closed(s, 2);
+      run(2);
+      send_one(s, i & 1, 2);
+      run(14);
+    end
+    drain();
+    check_isolated_latency = 0;
+    $display("isolated copies written to the register file: %0d of 140", delivered_count - written_before);
+    if (delivered_count - written_before != 140) fail("isolated copies missing");
+  endtask
+
+  task automatic test_blocked_link();
+    for (int s = 0; s < 4; s++) begin
+      int  blocked, rb;
+      int  pulses [3];
+      rb = 1 + s % 3;
+      blocked = s ^ rb;
+      set_grants(G_HIGH);
+      grant_mode[blocked] = G_LOW;
+      mode[s] = M_SPREAD;
+      run(350);
+      pulses = '{0, 0, 0};
+      for (int i = 0; i < 100; i++) begin
+        step();
+        for (int r = 0; r < 3; r++) pulses[r] += credit_out[s][r];
+      end
+      if (credits[s][rb - 1] != 0 || pulses[rb - 1] != 0)
+        fail($sformatf("cluster %0d still gets credits for blocked cluster %0d", s, blocked));
+      for (int r = 0; r < 3; r++)
+        if (r != rb - 1 && pulses[r] < 80)
+          fail($sformatf("cluster %0d gets only %0d credits for cluster %0d beside a blocked link", s, pulses[r], s ^ (r + 1)));
+      $display("cluster %0d with cluster %0d blocked: credit pulses per relation %0d %0d %0d over 100 cycles",
+               s, blocked, pulses[0], pulses[1], pulses[2]);
+      drain();
+    end
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int n = 0; n < 4; n++) begin
+        rate[n] = rnd(101);
+        grant_mode[n] = grant_mode_t'(rnd(4));
+        mode[n] = chance(80) ? M_RANDOM : M_IDLE;
+      end
+      extra_lookahead = rnd(40);
+      for (int i = 0; i < 12; i++) begin
+        int op;
+        op = rnd(10);
+        if (op == 0) write_expect(8'h04, 32'h0, RESP_OKAY);
+        else if (op == 1) write_expect(8'h00, 32'(rnd(4)), RESP_OKAY);
+        else if (op == 2) read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
+        else begin
+          logic [31:0] data;
+          logic [1:0]  resp;
+          axi_read(8'(rnd(32) * 4), data, resp);
+        end
+        run(rnd(20));
+      end
+    end
+    drain();
+    read_expect(8'h08, 32'h0, RESP_OKAY);
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    fails = 0;
+    cyc   = 0;
+    compare_on = 0;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+
+    core_rst_n  = 0;
+    cfg_rst_n   = 0;
+    test_mode   = 0;
+    scan_en     = 0;
+    scan_in     = 0;
+    axi_awaddr  = 0;
+    axi_awvalid = 0;
+    axi_wdata   = 0;
+    axi_wvalid  = 0;
+    axi_bready  = 0;
+    axi_araddr  = 0;
+    axi_arvalid = 0;
+    axi_rready  = 0;
+    prev_core_rst_n = 0;
+    prev_cfg_rst_n  = 0;
+    core_quiet = 1;
+    cfg_quiet  = 1;
+    core_release_known = 0;
+    core_release_edge  = 0;
+    junk = 0;
+    extra_lookahead = 0;
+    clear_race_armed = 0;
+    wr_busy = 0; wr_taken = 0; rd_busy = 0; rd_taken = 0;
+    wr_done_count = 0; rd_done_count = 0;
+    rready_hold = 0; bready_hold = 0;
+    sent_count = 0; delivered_count = 0; woken_count = 0; lost_sent = 0;
+    window_start = -1; window_end = -1; window_writes = 0;
+    pair_window_start = -1; pair_window_end = -1;
+    max_latency = 0; min_distance = 1000000; max_distance = 0;
+    check_isolated_latency = 0;
+    first_copy_after_reset = 0;
+    for (int n = 0; n < 4; n++) begin
+      mode[n] = M_IDLE;
+      grant_mode[n] = G_HIGH;
+      single_dest[n] = n ^ 1;
+      rate[n] = 50;
+      spread_ptr[n] = 0;
+      copy_valid[n] = 0;
+      copy_value[n] = 0;
+      copy_tag[n] = 0;
+      copy_dest[n] = 0;
+      lookahead[n] = 0;
+      grant[n] = 0;
+      plan_no_la[n] = 0;
+      for (int k = 0; k < 2; k++) begin
+        plan_valid[n][k] = 0;
+        plan_dst[n][k] = 0;
+        plan_lost[n][k] = 0;
+        plan_value[n][k] = 0;
+        for (int j = 0; j < 4; j++) grant_hist[n][k][j] = 0;
+      end
+      for (int r = 0; r < 3; r++) credits[n][r] = 0;
+      for (int d = 0; d < 4; d++) pair_wakeups[n][d] = 0;
+    end
+    for (int i = 0; i < 12; i++) sent_on_link[i] = 0;
+    flush_scoreboard();
+    model.set_core_pin(0);
+    model.set_cfg_pin(0);
+
+    @(negedge core_clk);
+    cyc = 1;
+    model.cycle = 1;
+    $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
+    start_up();
+
+    case (test_name)
+      "workload":        test_workload();
+      "latency":         test_latency();
+      "single_link":     test_single_link();
+      "grants_toggle":   test_grants_toggle();
+      "grants_held":     test_grants_held();
+      "core_reset":      test_core_reset();
+      "cfg_reset":       test_cfg_reset();
+      "protocol_errors": test_protocol_errors();
+      "registers":       test_registers();
+      "isolated":        test_isolated();
+      "blocked_link":    test_blocked_link();
+      "random":          test_random();
+      default:           fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("cycles %0d, copies sent %0d, woken %0d, written %0d", cyc, sent_count, woken_count, delivered_count);
+    if (fails == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
