@@ -121,3 +121,10 @@ check-floorplan: build/opn_port/place.odb
 		echo "FLOW-FAIL check_floorplan passed the bad case tests/cases/floorplan_pin_side.tcl"; exit 1; fi
 	grep -q 'CHECK-FAIL pin side' build/opn_port/check_case.log
 	@echo "check_floorplan: bad case failed as expected"
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci bench
+ci: bench
+
+bench:
+	for level in opn_port maradi_opn; do signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench; done

@@ -293,14 +293,21 @@ module maradi_opn_tb;
   bit          clear_race_armed;      // schedule a lost copy at the edge where an ERROR clear acts
   int          clear_race_src, clear_race_dst;
 
-  // ONE CYCLE
-  // Called at the falling edge of core_clk in cycle cyc. Inputs of the cycle are driven here,
-  // outputs are checked a quarter period later, then the clusters plan the next cycle and the
-  // model takes the edge that ends the cycle.
-  task automatic step();
+  // CYCLE ENGINE
+  // Runs at every falling edge of core_clk. Inputs of the cycle are driven there, outputs are
+  // checked a quarter period later, then the clusters plan the next cycle and the model takes
+  // the edge that ends the cycle. Tests run between cycles, woken by cycle_end, and reach the
+  // pins only through the engine.
+  event cycle_end;
+  bit   core_rst_req, cfg_rst_req;
+
+  task automatic engine();
     bit first_half;
 
+    @(negedge core_clk);
     first_half = cfg_clk;
+    core_rst_n = core_rst_req;
+    cfg_rst_n  = cfg_rst_req;
     drive_core_inputs();
     if (first_half) drive_axi();
     model.set_core_pin(core_rst_n);
@@ -318,13 +325,16 @@ module maradi_opn_tb;
     model_inputs();
     model.edge_step(!first_half);
     while (model.notes.size() > 0) fail(model.notes.pop_front());
-
-    @(negedge core_clk);
     cyc++;
+    ->cycle_end;
+  endtask
+
+  task automatic step();
+    @(cycle_end);
   endtask
 
   task automatic run(int cycles);
-    repeat (cycles) step();
+    repeat (cycles) @(cycle_end);
   endtask
 
   // INPUT DRIVE
@@ -744,18 +754,18 @@ module maradi_opn_tb;
   endtask
 
   task automatic reset_core(int low_cycles);
-    core_rst_n = 0;
+    core_rst_req = 0;
     run(low_cycles);
-    core_rst_n = 1;
+    core_rst_req = 1;
   endtask
 
   task automatic start_up();
-    core_rst_n = 0;
+    core_rst_req = 0;
     cfg_rst_n  = 0;
     run(6);
     compare_on = 1;
     run(2);
-    core_rst_n = 1;
+    core_rst_req = 1;
     cfg_rst_n  = 1;
     run(24);
   endtask
@@ -918,7 +928,7 @@ module maradi_opn_tb;
 
     // reset in mid-traffic, with register accesses while it is held
     junk = 1;
-    core_rst_n = 0;
+    core_rst_req = 0;
     run(4);
     read_expect(8'h00, 32'h2, RESP_OKAY);
     read_expect(8'h08, 32'h0, RESP_SLVERR);
@@ -932,7 +942,7 @@ module maradi_opn_tb;
     set_traffic(M_WORKLOAD);
     set_grants(G_HIGH);
     first_copy_after_reset = -1;
-    core_rst_n = 1;
+    core_rst_req = 1;
     run(30);
     junk = 0;
     if (first_copy_after_reset != core_release_edge + 5)
@@ -942,9 +952,9 @@ module maradi_opn_tb;
     drain();
 
     // second reset, then idle ports well after the release before the first copy
-    core_rst_n = 0;
+    core_rst_req = 0;
     run(3);
-    core_rst_n = 1;
+    core_rst_req = 1;
     run(60);
     write_expect(8'h04, 32'h0, RESP_OKAY);
     for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
@@ -971,11 +981,11 @@ module maradi_opn_tb;
     rd_ops.push_back('{addr: 8'h0C, data: 0});
     run(16);
     if (!axi_rvalid) fail("read data not waiting before the cfg reset");
-    cfg_rst_n = 0;
+    cfg_rst_req = 0;
     run(30);
     rready_hold = 0;
     rd_ops.delete();
-    cfg_rst_n = 1;
+    cfg_rst_req = 1;
     wr_ops.push_back('{addr: 8'h00, data: 32'h2});
     while (wr_busy || wr_ops.size() > 0) step();
     if (wr_last_resp !== RESP_OKAY) fail("first write after the cfg reset not OKAY");
@@ -991,11 +1001,11 @@ module maradi_opn_tb;
     for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), saved[i]);
     set_traffic(M_IDLE);
     run(20);
-    cfg_rst_n = 0;
+    cfg_rst_req = 0;
     run(12);
     set_traffic(M_RANDOM);
     run(20);
-    cfg_rst_n = 1;
+    cfg_rst_req = 1;
     run(8);
     read_expect(8'h00, 32'h0, RESP_OKAY);
     read_expect(8'h08, 32'h2, RESP_OKAY);
@@ -1303,9 +1313,13 @@ module maradi_opn_tb;
     model.set_core_pin(0);
     model.set_cfg_pin(0);
 
-    @(negedge core_clk);
+    core_rst_req = 0;
+    cfg_rst_req  = 0;
     cyc = 1;
     model.cycle = 1;
+    fork
+      forever engine();
+    join_none
     $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
     start_up();
 

@@ -14,6 +14,7 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # CHECKS
+global_connect
 check_constraints
 check_supplies
 check_macros

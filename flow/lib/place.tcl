@@ -11,7 +11,12 @@ source flow/$design/eco.tcl
 estimate_parasitics -placement
 
 # REPAIR
+# scan_en is held by case analysis in the mode's SDC, and repair_design
+# leaves a constant net alone. It is lifted for the repair, so that the
+# enable of every scan flop gets a buffer tree for shift.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # DETAILED PLACEMENT

@@ -79,3 +79,13 @@ tee -o $out_dir/check.txt check
 tee -o $out_dir/stat.txt stat {*}$lib_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
+
+# The elaborator hands a black box the localparams of its module as
+# parameters, which the placer's reader does not accept. They are dropped.
+set handle [open $out_dir/$design.v]
+set netlist [read $handle]
+close $handle
+regsub -all {\s#\(\n(?:\s+\.\w+\([^)]*\),?\n)+\s+\)\s} $netlist { } netlist
+set handle [open $out_dir/$design.v w]
+puts -nonewline $handle $netlist
+close $handle

@@ -1,0 +1,169 @@
+source flow/lib/pins.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# OUTLINE
+# The die is 2:1. Its width is two partitions, the channel and the edge
+# gaps, and the spine takes what the height leaves between the partitions.
+set partition_master [[ord::get_db] findMaster opn_port]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set die_width [expr {ceil((2 * ($edge_gap + $partition_width) + $channel_width) / 0.054) * 0.054}]
+set die_height [expr {ceil($die_width / 2 / 0.27) * 0.27}]
+set spine_low [expr {$edge_gap + $partition_height}]
+set spine_high [expr {$die_height - $edge_gap - $partition_height}]
+
+# The spine must hold the top's cells at the planned utilization, with the
+# scan swap already in the netlist and growth for the tree and repair.
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq "fakeregfile_64x64"} {
+        set sram_area [expr {$sram_area + ([microns [$master getWidth]] + 2 * $sram_halo) * ([microns [$master getHeight]] + 2 * $sram_halo)}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set spine_area [expr {($spine_high - $spine_low - 2 * $partition_halo) * ($die_width - 2 * $core_margin)}]
+set spine_needed [expr {$cell_area * (1.0 + $growth) / $spine_utilization + $sram_area}]
+puts [format "outline: die %.3f x %.3f um, spine %.2f um high, %.0f um2 of %.0f um2 needed" \
+    $die_width $die_height [expr {$spine_high - $spine_low}] $spine_area $spine_needed]
+if {$spine_area < $spine_needed} {
+    error "the spine is too small for the top's cells"
+}
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Rows only in the spine, clear of the partitions. The channels and the edge
+# gaps hold wires only.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $spine_low + $partition_halo || [microns [$box yMax]] > $spine_high - $partition_halo} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# PARTITIONS
+# Cluster 0 northwest as drawn, 1 northeast mirrored about the vertical
+# axis, 2 southwest mirrored about the horizontal axis, 3 southeast turned.
+set orientations {0 R0 1 MY 2 MX 3 R180}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "opn_port"} continue
+    regexp {(\d)$} [$inst getName] -> cluster
+    set x [expr {$cluster % 2 ? $die_width - $edge_gap - $partition_width : $edge_gap}]
+    set y [expr {$cluster < 2 ? $spine_high : $edge_gap}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $orientations $cluster]
+    set partitions($cluster) $inst
+}
+
+# SRAMS
+# Bank k of landing buffer N sits under partition N's bank k landing pins,
+# turned so that its pin edge faces the partition and the tag arrays that
+# are placed between them. North banks sit on the spine's centre line from
+# above, south banks from below.
+set spine_centre [expr {($spine_low + $spine_high) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    regexp {landing(\d).*bank(\d)} [$inst getName] -> cluster bank
+    set sum 0.0
+    set count 0
+    foreach iterm [$partitions($cluster) getITerms] {
+        if {![regexp {^land_(valid|tag|value)\[(\d+)\]$} [[$iterm getMTerm] getName] -> field bit]} continue
+        set width [dict get {valid 1 tag 10 value 64} $field]
+        if {$bit / $width != $bank} continue
+        set sum [expr {$sum + [microns [[$iterm getBBox] xCenter]]}]
+        incr count
+    }
+    set sram_width [microns [[$inst getMaster] getHeight]]
+    set sram_height [microns [[$inst getMaster] getWidth]]
+    set x [expr {round(($sum / $count - $sram_width / 2) / 0.054) * 0.054}]
+    if {$cluster < 2} {
+        set y [expr {$spine_centre + $sram_halo}]
+        set orientation R270
+    } else {
+        set y [expr {$spine_centre - $sram_halo - $sram_height}]
+        set orientation R90
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# CLUSTER PORTS
+# Each port faces its partition pin across the edge gap. Ports that have no
+# partition pin follow in the cluster pin order at six M5 tracks, away from
+# the die's side edge.
+foreach cluster {0 1 2 3} {
+    set edge [expr {$cluster < 2 ? "north" : "south"}]
+    set step [expr {$cluster % 2 ? -0.288 : 0.288}]
+    set names [cluster_pin_order $cluster]
+    set positions {}
+    foreach name $names {
+        set iterm [$partitions($cluster) findITerm [string map [list _c${cluster}_ _] $name]]
+        if {$iterm ne "NULL"} {
+            dict set positions $name [microns [[$iterm getBBox] xCenter]]
+        }
+    }
+    set first [lsearch -exact $names [lindex [dict keys $positions] 0]]
+    set position [dict get $positions [lindex $names $first]]
+    for {set index [expr {$first - 1}]} {$index >= 0} {incr index -1} {
+        set position [expr {$position - $step}]
+        dict set positions [lindex $names $index] $position
+    }
+    foreach name $names {
+        if {[dict exists $positions $name]} {
+            set position [dict get $positions $name]
+        } else {
+            set position [expr {$position + $step}]
+        }
+        place_pin_row [list $name] $edge $position 0
+    }
+}
+
+# WEST PORTS
+# Clocks first, nearest the southwest corner, then resets, test, scan and AXI.
+set west_pins [list core_clk cfg_clk scan_clk core_rst_n cfg_rst_n test_mode scan_en]
+foreach bus {scan_in scan_out axi_awaddr} {
+    lappend west_pins {*}[port_bits $bus]
+}
+lappend west_pins axi_awvalid axi_awready {*}[port_bits axi_wdata] axi_wvalid axi_wready \
+    {*}[port_bits axi_bresp] axi_bvalid axi_bready {*}[port_bits axi_araddr] axi_arvalid axi_arready \
+    {*}[port_bits axi_rdata] {*}[port_bits axi_rresp] axi_rvalid axi_rready
+place_pin_row $west_pins west [expr {$core_margin + 2.0}] 0.192
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# POWER GRID
+# The spine has the kit's rails and M5 stripes. M6 and M7 straps cover the
+# whole die, join the partitions' M5 pins and cross the SRAMs' M4 pins,
+# which run north-south once the SRAMs are turned.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 need 45 nm between cuts, more than pdngen's default.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+
+define_pdn_grid -name partitions -macro -cells opn_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_connect -grid srams -layers {M4 M6}
+pdngen
