@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 # Functional mode: the root muxes pass core_clk and cfg_clk, scan shift is off.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The tester parks scan_clk low outside scan, and the root muxes do not pass it.
+set_case_analysis 0 [get_ports scan_clk]
 
 # DERATES
 set_timing_derate -cell_delay -net_delay -early 0.95
@@ -66,6 +68,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # the interface valids and readies. The bound of one period of each domain
 # makes assertion reach every flop and mask within a cycle. Hold is not
 # checked, because release is retimed by the synchronizer.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 1071.4 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 2142.8 -from [get_ports cfg_rst_n]

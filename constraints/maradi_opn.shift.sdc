@@ -25,7 +25,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-set data_inputs [get_ports {copy_c* rf_grant_c* axi_awaddr* axi_awvalid axi_wdata* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
+set data_inputs [get_ports {core_clk cfg_clk test_mode scan_en copy_c* rf_grant_c* axi_awaddr* axi_awvalid axi_wdata* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}]
 set data_outputs [get_ports {credit_c* wakeup_c* rf_write_c* axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid}]
 
 # Chain ends
@@ -34,7 +34,7 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Functional ports
+# Functional ports, and the idle clock pins of the root muxes
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2000 $data_outputs
@@ -45,6 +45,7 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # clear the synchronizers, which scan leaves out. The bound of one period keeps
 # assertion within a shift cycle. Hold is not checked, because release is
 # retimed by the synchronizer.
+set_input_delay {*}$outside 0 [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]

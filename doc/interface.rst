@@ -13,7 +13,7 @@ The package ``opn_pkg`` holds the constants.
 ============== ===== ===================================================
 constant       value meaning
 ============== ===== ===================================================
-``LINK_DEPTH``  8    entries of every send and inbound queue, and the
+``LINK_DEPTH`` 10    entries of every send and inbound queue, and the
                      credits of every link and of every cluster
 ``VALUE_W``    64    operand bits
 ``TAG_W``      10    physical tag bits
@@ -104,13 +104,21 @@ carry a copy in the same cycle. The following rules bind the cluster.
 Credit return
 -------------
 
-``credit_cN_return[r-1]`` pulses once for each copy that leaves the send queue toward cluster
-``N XOR r`` (stage S3). After each release of ``core_rst_n`` the port first returns the
-initial credits: ``LINK_DEPTH`` cycles in which all three bits are high, starting in cycle
-``e+4`` where ``e`` is the first rising edge at which ``core_rst_n`` is sampled high. A cluster
-that counts these pulses therefore holds ``LINK_DEPTH`` credits per remote cluster and never
-needs to know the depth. Initial credits and dequeue credits never coincide, because nothing
-can be queued before the first initial credit.
+``credit_cN_return[r-1]`` returns credits for the link to cluster ``N XOR r``. After each
+release of ``core_rst_n`` the port owes ``LINK_DEPTH`` credits on every bit, and it owes one
+more for each copy that leaves the send queue toward that cluster (stage S3). Each bit pulses
+once per cycle while its credits are owed, from cycle ``e+4`` on, where ``e`` is the first
+rising edge at which ``core_rst_n`` is sampled high. A dequeue is paid in its own S3 cycle
+when nothing else is owed. A dequeue that falls while initial credits are still owed is paid
+one cycle after the last of them, so no credit is lost. The number of pulses on a bit since
+reset is always ``LINK_DEPTH`` plus the number of dequeues toward that cluster.
+
+Without traffic the initial credits are ``LINK_DEPTH`` cycles in which all three bits are high,
+cycles ``e+4`` to ``e+3+LINK_DEPTH``. A cluster that counts pulses therefore holds
+``LINK_DEPTH`` credits per remote cluster and never needs to know the depth. Note that a copy
+accepted in cycle ``e+5`` is dequeued in cycle ``e+8``, well inside the initial credits for any
+``LINK_DEPTH`` of 5 or more. The two kinds of credit do meet, and the port defers the dequeue
+credit instead of merging it.
 
 Wakeup and register-file write
 ------------------------------

@@ -25,7 +25,7 @@ level        module              contents
 partition    ``opn_port``        S1, three send queues with the link credit check at S3,
                                  three inbound queues with head registers, the two-of-three
                                  select and bank steering at R2, landing credit counters,
-                                 initial credit sequencer, ``busy``
+                                 owed-credit counters, ``busy``
 top          ``maradi_opn``      four ``opn_port`` instances, twelve link stages (L1, C1),
                                  landing credit stages (LC1), four landing buffers with eight
                                  SRAMs, the register block, clock root muxes, eight regional
@@ -96,8 +96,10 @@ Credit loops
   reset. S3 sends when the head is valid and the counter is above zero. The receiver's R2
   returns one credit per copy taken, C1 holds it for a cycle, and the sender's counter adds
   it at the next edge. There is no bypass, so the round trip is 6 cycles.
-- **Cluster credits.** S3 pulses ``credit_return`` for each dequeue. After reset the port
-  sends ``LINK_DEPTH`` initial pulses on all three bits, one per cycle.
+- **Cluster credits.** Each relation has an owed-credit counter, loaded with ``LINK_DEPTH``
+  at reset and raised by one for each S3 dequeue. ``credit_return`` pulses while the counter
+  is above zero or a dequeue is under way, one pulse per cycle. A dequeue during the initial
+  pulses therefore lengthens the train by one cycle instead of merging with a pulse.
 - **Landing credits.** The partition holds a counter for each bank, 64 after reset. Each
   register-file write returns one through LC1.
 

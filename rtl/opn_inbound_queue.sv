@@ -24,9 +24,7 @@ module opn_inbound_queue
   // late link valid off the body enables. Only a full body holds its slot. There is no full check on a
   // valid write because the sender holds one link credit per entry. A copy that the head takes at the same
   // edge is written to the body too, and the read pointer then steps past that slot.
-  logic body_full;
-
-  assign body_full = (body_count == BODY_COUNT_W'(BODY_DEPTH));
+  logic body_full;  // registered copy of the count at its maximum
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < BODY_DEPTH; i++) begin
@@ -63,15 +61,21 @@ module opn_inbound_queue
   end
 
   // CONTROL
+  logic [BODY_COUNT_W-1:0] body_count_next;
+
+  assign body_count_next = body_count + BODY_COUNT_W'(write_valid) - BODY_COUNT_W'(refill);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       body_count <= '0;
+      body_full <= 1'b0;
       write_pointer <= BODY_DEPTH'(1);
       read_pointer <= BODY_DEPTH'(1);
     end else begin
       head_valid <= !take || refill;
-      body_count <= body_count + BODY_COUNT_W'(write_valid) - BODY_COUNT_W'(refill);
+      body_count <= body_count_next;
+      body_full <= (body_count_next == BODY_COUNT_W'(BODY_DEPTH));
       if (write_valid) begin
         write_pointer <= {write_pointer[BODY_DEPTH-2:0], write_pointer[BODY_DEPTH-1]};
       end
@@ -87,6 +91,7 @@ module opn_inbound_queue
       assert (!write_valid || !body_full);
       assert (!read || head_valid);
       assert (head_valid || body_empty);
+      assert (body_full == (body_count == BODY_COUNT_W'(BODY_DEPTH)));
     end
   end
 

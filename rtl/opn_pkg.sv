@@ -1,7 +1,7 @@
 // Constants shared by the Maradi-OPN partition and top.
 package opn_pkg;
 
-  localparam int LINK_DEPTH = 8;  // entries per queue, credits per link
+  localparam int LINK_DEPTH = 10;  // entries per queue, credits per link
   localparam int VALUE_W = 64;
   localparam int TAG_W = 10;
   localparam int BANK_DEPTH = 64;  // entries per landing bank, credits per bank

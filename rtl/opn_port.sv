@@ -123,23 +123,35 @@ module opn_port
     end
   end
 
-  // INITIAL CREDITS
-  localparam int INITIAL_W = $clog2(LINK_DEPTH + 1);
+  // CLUSTER CREDITS
+  // Each relation owes LINK_DEPTH pulses after reset and one more for every dequeue. One pulse leaves per
+  // cycle, so a dequeue that falls while initial pulses are still running is paid one cycle later.
+  localparam int OWED_W = $clog2(LINK_DEPTH + 1);
 
-  logic [INITIAL_W-1:0] initial_count;
-  logic initial_active;
+  logic [2:0][OWED_W-1:0] owed;
+  logic [2:0]             owed_any;
+  logic [2:0]             pulse;
 
-  assign initial_active = (initial_count != '0);
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      owed_any[r] = (owed[r] != '0);
+      pulse[r] = owed_any[r] || send[r];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!reset_stage) begin
-      initial_count <= INITIAL_W'(LINK_DEPTH);
+      for (int r = 0; r < 3; r++) begin
+        owed[r] <= OWED_W'(LINK_DEPTH);
+      end
       link_out_valid <= '0;
       credit_return <= '0;
     end else begin
-      initial_count <= initial_count - INITIAL_W'(initial_active);
+      for (int r = 0; r < 3; r++) begin
+        owed[r] <= owed[r] - OWED_W'(owed_any[r] && !send[r]);
+      end
       link_out_valid <= send;
-      credit_return <= send | {3{initial_active}};
+      credit_return <= pulse;
     end
   end
 
@@ -258,7 +270,7 @@ module opn_port
 
   // BUSY
   assign busy = !reset_stage
-             || initial_active
+             || (|owed_any)
              || (|s1_target[0])
              || (|s1_target[1])
              || (|send_head_valid)

@@ -21,8 +21,9 @@ module opn_send_queue
 
   // SPACE CHECK
   // A write is judged against the occupancy before the edge, so a dequeue at the same edge does not make room.
-  logic space_one;
-  logic space_two;
+  // The space flags are registered to keep the count compare off the body write enables.
+  logic space_one;  // room for one copy
+  logic space_two;  // room for two copies
   logic accept0;
   logic accept1;
   logic wrote_one;
@@ -33,8 +34,6 @@ module opn_send_queue
 
   assign lane0 = write_entry[0 +: ENTRY_W];
   assign lane1 = write_entry[ENTRY_W +: ENTRY_W];
-  assign space_one = !head_valid || (body_count != BODY_COUNT_W'(BODY_DEPTH));
-  assign space_two = !head_valid || (body_count < BODY_COUNT_W'(BODY_DEPTH - 1));
   assign accept0 = write_valid[0] && space_one;
   assign accept1 = write_valid[1] && (write_valid[0] ? space_two : space_one);
   assign wrote_one = accept0 || accept1;
@@ -85,15 +84,25 @@ module opn_send_queue
   end
 
   // CONTROL
+  logic                    head_valid_next;
+  logic [BODY_COUNT_W-1:0] body_count_next;
+
+  assign head_valid_next = !take || refill;
+  assign body_count_next = body_count + BODY_COUNT_W'(wrote_one) + BODY_COUNT_W'(wrote_two) - BODY_COUNT_W'(refill);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= 1'b0;
       body_count <= '0;
+      space_one <= 1'b1;
+      space_two <= 1'b1;
       write_pointer <= BODY_DEPTH'(1);
       read_pointer <= BODY_DEPTH'(1);
     end else begin
-      head_valid <= !take || refill;
-      body_count <= body_count + BODY_COUNT_W'(wrote_one) + BODY_COUNT_W'(wrote_two) - BODY_COUNT_W'(refill);
+      head_valid <= head_valid_next;
+      body_count <= body_count_next;
+      space_one <= !head_valid_next || (body_count_next != BODY_COUNT_W'(BODY_DEPTH));
+      space_two <= !head_valid_next || (body_count_next < BODY_COUNT_W'(BODY_DEPTH - 1));
       if (wrote_two) begin
         write_pointer <= write_pointer_2;
       end else if (wrote_one) begin
@@ -110,6 +119,8 @@ module opn_send_queue
     if (reset_n) begin
       assert (!read || head_valid);
       assert (head_valid || body_empty);
+      assert (space_one == (!head_valid || (body_count != BODY_COUNT_W'(BODY_DEPTH))));
+      assert (space_two == (!head_valid || (body_count < BODY_COUNT_W'(BODY_DEPTH - 1))));
     end
   end
 

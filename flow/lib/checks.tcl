@@ -4,8 +4,22 @@ proc fail {message} {
 }
 
 # Unconstrained endpoints, unclocked registers, missing port delays, loops.
-proc check_constraints {} {
-    set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
+# Endpoints that match the patterns in allowed are let through.
+proc check_constraints {{allowed {}}} {
+    set problems {}
+    foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+        set objects {}
+        foreach object [lrange $problem 1 end] {
+            set excused 0
+            foreach pattern $allowed {
+                if {[string match $pattern $object]} { set excused 1 }
+            }
+            if {!$excused} { lappend objects $object }
+        }
+        if {[llength $objects]} {
+            lappend problems [concat [list [lindex $problem 0]] $objects]
+        }
+    }
     foreach problem $problems {
         puts [lindex $problem 0]
         foreach object [lrange $problem 1 20] {
@@ -53,8 +67,8 @@ proc check_macros {} {
     foreach macro $macros {
         set name [$macro getName]
         set box [$macro getBBox]
-        if {[$macro getPlacementStatus] ne "FIRM"} {
-            puts "macro $name is [$macro getPlacementStatus], not FIRM"
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+            puts "macro $name is [$macro getPlacementStatus], not fixed"
             incr bad
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||

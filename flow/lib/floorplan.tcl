@@ -21,6 +21,6 @@ global_connect
 check_supplies
 check_macros
 check_grid
-check_constraints
+check_constraints $unconstrained_allowed
 
 write_db build/$design/floorplan.odb

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 
 # CHECKS
 global_connect
-check_constraints
+check_constraints $unconstrained_allowed
 check_supplies
 check_macros
 report_worst_slack -max

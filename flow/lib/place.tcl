@@ -29,7 +29,7 @@ estimate_parasitics -placement
 global_connect
 check_supplies
 check_macros
-check_constraints
+check_constraints $unconstrained_allowed
 
 write_db build/$design/place.odb
 write_def build/$design/place.def

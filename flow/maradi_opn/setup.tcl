@@ -22,5 +22,10 @@ set partition_halo 0.54
 set top_routing_layer M7
 set top_supply_layer M7
 
+# CHECKS
+# The partitions' chains are stitched after placement. Until then their
+# scan outputs are constant and their models have no arc to them.
+set unconstrained_allowed {scan_out*}
+
 # PLACEMENT
 set place_density 0.62

@@ -23,5 +23,8 @@ set land_bank_centres {0.15 0.40} ;# fractions of the width from the outer side
 set top_routing_layer M5
 set top_supply_layer M5
 
+# CHECKS
+set unconstrained_allowed {}
+
 # PLACEMENT
 set place_density 0.62
