@@ -34,51 +34,67 @@ Ports of the top
 Every input is sampled at a rising edge of its clock, and every output is driven from a
 flip-flop of that clock, through at most the reset mask named below.
 
-============================ ===== ====== =========================================================
-port                         width dir    meaning
-============================ ===== ====== =========================================================
-``core_clk``                  1    in     main clock, 1071.4 ps
-``cfg_clk``                   1    in     ``core_clk`` divided by two, edge aligned, 2142.8 ps
-``scan_clk``                  1    in     scan shift clock, 10 ns
-``core_rst_n``                1    in     reset of the ``core_clk`` domain, asynchronous, active low
-``cfg_rst_n``                 1    in     reset of the ``cfg_clk`` domain, asynchronous, active low
-``test_mode``                 1    in     0 in function, 1 in scan
-``scan_en``                   1    in     scan shift enable
-``scan_in``                  12    in     chain inputs
-``scan_out``                 12    out    chain outputs
-``copy_cN_valid``             2    in     a copy on lane k
-``copy_cN_value``           128    in     operand of lane k
-``copy_cN_tag``              20    in     physical tag of lane k
-``copy_cN_dest``              4    in     destination cluster of lane k (2 bits a lane)
-``copy_cN_lookahead``         1    in     a copy valid follows in the next cycle
-``credit_cN_return``          3    out    one send-queue credit, bit ``r-1`` for cluster ``N XOR r``
-``wakeup_cN_valid``           2    out    a copy has landed in bank k
-``wakeup_cN_tag``            20    out    its tag
-``rf_write_cN_valid``         2    out    register-file write on port k
-``rf_write_cN_tag``          20    out    its tag
-``rf_write_cN_value``       128    out    its operand
-``rf_grant_cN``               2    in     write grant for port k
-``axi_awaddr``                8    in     AXI4-Lite write address (byte address)
-``axi_awvalid``               1    in
-``axi_awready``               1    out
-``axi_wdata``                32    in     write data, always a whole word
-``axi_wvalid``                1    in
-``axi_wready``                1    out
-``axi_bresp``                 2    out    ``00`` OKAY, ``10`` SLVERR
-``axi_bvalid``                1    out
-``axi_bready``                1    in
-``axi_araddr``                8    in     read address (byte address)
-``axi_arvalid``               1    in
-``axi_arready``               1    out
-``axi_rdata``                32    out
-``axi_rresp``                 2    out    ``00`` OKAY, ``10`` SLVERR
-``axi_rvalid``                1    out
-``axi_rready``                1    in
-============================ ===== ====== =========================================================
+===================== ===== === ==========================================================
+port                  width dir meaning
+===================== ===== === ==========================================================
+``core_clk``              1 in  main clock, 1071.4 ps
+``cfg_clk``               1 in  ``core_clk`` divided by two, edge aligned, 2142.8 ps
+``scan_clk``              1 in  scan shift clock, 10 ns
+``core_rst_n``            1 in  reset of the ``core_clk`` domain, asynchronous, active low
+``cfg_rst_n``             1 in  reset of the ``cfg_clk`` domain, asynchronous, active low
+``test_mode``             1 in  0 in function, 1 in scan
+``scan_en``               1 in  scan shift enable
+``scan_in``              12 in  chain inputs
+``scan_out``             12 out chain outputs
+``copy_cN_valid``         2 in  a copy on lane k
+``copy_cN_value``       128 in  operand of lane k
+``copy_cN_tag``          20 in  physical tag of lane k
+``copy_cN_dest``          4 in  destination cluster of lane k (2 bits a lane)
+``copy_cN_lookahead``     1 in  a copy valid follows in the next cycle
+``credit_cN_return``      3 out one send-queue credit, bit ``r-1`` for cluster ``N XOR r``
+``wakeup_cN_valid``       2 out a copy has landed in bank k
+``wakeup_cN_tag``        20 out its tag
+``rf_write_cN_valid``     2 out register-file write on port k
+``rf_write_cN_tag``      20 out its tag
+``rf_write_cN_value``   128 out its operand
+``rf_grant_cN``           2 in  write grant for port k
+``axi_awaddr``            8 in  AXI4-Lite write address (byte address)
+``axi_awvalid``           1 in
+``axi_awready``           1 out
+``axi_wdata``            32 in  write data, always a whole word
+``axi_wvalid``            1 in
+``axi_wready``            1 out
+``axi_bresp``             2 out ``00`` OKAY, ``10`` SLVERR
+``axi_bvalid``            1 out
+``axi_bready``            1 in
+``axi_araddr``            8 in  read address (byte address)
+``axi_arvalid``           1 in
+``axi_arready``           1 out
+``axi_rdata``            32 out
+``axi_rresp``             2 out ``00`` OKAY, ``10`` SLVERR
+``axi_rvalid``            1 out
+``axi_rready``            1 in
+===================== ===== === ==========================================================
 
 The AXI4-Lite port has no ``AxPROT`` and no ``WSTRB``. Every write writes the whole word.
-Address bits ``[1:0]`` are ignored. Port budgets and the clock that each port is timed to
-are in the specification, under timing constraints.
+Address bits ``[1:0]`` are ignored.
+
+Port timing
+-----------
+
+Each budget is the time that the outside takes, counted from the mean arrival of the port's
+clock at the block's own registers, at the slow corner.
+
+============================================== ============ ========= =========
+ports                                          clock        input     output
+============================================== ============ ========= =========
+``copy_cN_*``                                  ``core_clk`` 430 ps
+``rf_grant_cN``                                ``core_clk`` 540 ps
+``credit_cN_return``                           ``core_clk``           480 ps
+``wakeup_cN_*``                                ``core_clk``           590 ps
+``rf_write_cN_*``                              ``core_clk``           480 ps
+``axi_*``                                      ``cfg_clk``  860 ps    860 ps
+============================================== ============ ========= =========
 
 Copy input
 ----------
@@ -218,8 +234,10 @@ rising edge of ``core_clk``.
   which the snapshot acts, so a copy counted at that same edge is not in the snapshot.
 - **Error bits.** For a copy presented in cycle ``n``, ``dest_cN`` is set at edge ``n+2`` and
   ``gate_cN`` at edge ``n+1``. When a set and a clear act at the same edge, the set wins.
-- ``gate_override`` and ``count_enable`` act in the core domain in the cycle after the write
-  takes effect.
+- **Control bits.** A ``CTRL`` write that takes effect at ``cfg_clk`` edge ``m+2``, which is
+  also ``core_clk`` edge ``c``, is first seen by the core domain at edge ``c+1``. A copy held in
+  L1 in cycle ``c`` is counted under the new ``count_enable``. The gate enable registers take
+  the new ``gate_override`` at edge ``c+1``, so the gates follow it from edge ``c+2``.
 
 Resets
 ------

@@ -115,35 +115,35 @@ Partition ports
 Relation-indexed buses pack relation ``r`` at index ``r-1``. Every output is a flip-flop
 output, except ``busy`` (an OR of flip-flop outputs) and ``scan_out``.
 
-======================= ===== === ================================================================
-port                    width dir meaning
-======================= ===== === ================================================================
-``core_clk``             1    in  the partition's gated branch
-``reset_n``              1    in  synchronous reset from the top's reset stage
-``cluster_id``           2    in  strap
-``copy_valid``           2    in  copy lanes, valid already masked by the reset
-``copy_value``         128    in
-``copy_tag``            20    in
-``copy_dest``            4    in
-``credit_return``        3    out cluster credit pulses
-``link_out_valid``       3    out S3 output, one per relation
-``link_out_value``     192    out
-``link_out_tag``        30    out
-``link_out_credit``      3    out R2 link credit for inbound relation r
-``link_in_valid``        3    in  from L1 of the sender's link
-``link_in_value``      192    in
-``link_in_tag``         30    in
-``link_in_credit``       3    in  from C1, credit for outbound relation r
-``land_valid``           2    out landing write to bank k, also the wakeup
-``land_tag``            20    out
-``land_value``         128    out
-``land_credit``          2    in  from LC1, one credit for bank k
-``busy``                 1    out any stage occupied or any credit still to return
-``dest_error``           1    out registered: a copy to its own cluster was dropped in S1
-``scan_en``              1    in
-``scan_in``              2    in
-``scan_out``             2    out tied low in RTL, driven after scan insertion
-======================= ===== === ================================================================
+=================== ===== === =======================================================
+port                width dir meaning
+=================== ===== === =======================================================
+``core_clk``            1 in  the partition's gated branch
+``reset_n``             1 in  synchronous reset from the top's reset stage
+``cluster_id``          2 in  strap
+``copy_valid``          2 in  copy lanes, valid already masked by the reset
+``copy_value``        128 in
+``copy_tag``           20 in
+``copy_dest``           4 in
+``credit_return``       3 out cluster credit pulses
+``link_out_valid``      3 out S3 output, one per relation
+``link_out_value``    192 out
+``link_out_tag``       30 out
+``link_out_credit``     3 out R2 link credit for inbound relation r
+``link_in_valid``       3 in  from L1 of the sender's link
+``link_in_value``     192 in
+``link_in_tag``        30 in
+``link_in_credit``      3 in  from C1, credit for outbound relation r
+``land_valid``          2 out landing write to bank k, also the wakeup
+``land_tag``           20 out
+``land_value``        128 out
+``land_credit``         2 in  from LC1, one credit for bank k
+``busy``                1 out any stage occupied or any credit still to return
+``dest_error``          1 out registered: a copy to its own cluster was dropped in S1
+``scan_en``             1 in
+``scan_in``             2 in
+``scan_out``            2 out tied low in RTL, driven after scan insertion
+=================== ===== === =======================================================
 
 ``busy`` is high in a cycle when any of these is occupied: an S1 lane, a send queue, a link
 output register, a ``credit_return`` or ``link_out_credit`` bit, an inbound queue, a landing
