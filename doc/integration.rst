@@ -17,7 +17,8 @@ Clusters
   must not send again until the block has been reset too, since its counters would no longer
   match the block's queues.
 - **Lookahead.** ``copy_cN_lookahead`` must be high in the cycle before every cycle with a copy
-  valid. A copy without it may be lost, and sets ``ERROR.gate_cN``.
+  valid. A copy without it may be lost, and sets ``ERROR.gate_cN``. A lost copy never returns
+  its credit, so its cluster holds one credit fewer on that link until the next core reset.
 - **Depth.** The clusters never need ``LINK_DEPTH``, since they learn it from the initial
   credits. It is readable in ``PARAM`` for software.
 

@@ -218,10 +218,13 @@ rising edge of ``core_clk``.
 - **A read and a write in one cycle.** Both proceed independently. A read sampled at the edge
   at which a write takes effect returns the value from before the write.
 - **Unmapped addresses.** Reads return 0, writes do nothing, and both answer SLVERR.
+- **Read-only registers.** Writes to ``PARAM`` and ``COUNT_i`` change nothing and answer OKAY,
+  except as below during a core reset.
 - **Core reset alone.** While the core domain is in reset, accesses to ``SNAPSHOT``, ``ERROR``
   and ``COUNT_i`` answer SLVERR, have no effect and read 0. ``CTRL`` and ``PARAM`` answer OKAY.
-  The core domain counts as in reset from the cycle that ``core_rst_n`` falls until edge
-  ``e+3``.
+  An access counts as during the reset when it takes effect (edge ``m+2``) after
+  ``core_rst_n`` falls and before edge ``e+3``. One that takes effect at edge ``e+3`` or later is
+  answered normally.
 - **Cfg reset.** While ``cfg_rst_n`` is asserted the port accepts nothing: every ready and
   valid output is low from the cycle of assertion.
 - **Commands into the core domain.** A write to ``SNAPSHOT`` or ``ERROR`` that takes effect at
@@ -233,7 +236,8 @@ rising edge of ``core_clk``.
 - **Snapshot against update.** The snapshot takes each counter as it stands before the edge at
   which the snapshot acts, so a copy counted at that same edge is not in the snapshot.
 - **Error bits.** For a copy presented in cycle ``n``, ``dest_cN`` is set at edge ``n+2`` and
-  ``gate_cN`` at edge ``n+1``. When a set and a clear act at the same edge, the set wins.
+  ``gate_cN`` at edge ``n+1``. When a set and a clear act at the same edge, the set wins. A copy
+  to its own cluster that meets a closed gate is lost before S1, so it sets ``gate_cN`` only.
 - **Control bits.** A ``CTRL`` write that takes effect at ``cfg_clk`` edge ``m+2``, which is
   also ``core_clk`` edge ``c``, is first seen by the core domain at edge ``c+1``. A copy held in
   L1 in cycle ``c`` is counted under the new ``count_enable``. The gate enable registers take
@@ -255,13 +259,16 @@ partitions and landing buffers out  edge ``e+4``
 first initial credit                cycle ``e+4``
 first copy accepted                 cycle ``e+5`` (after the cluster has counted a credit)
 ``cfg_clk`` pipeline                synchronizer (2 stages), one stage
+register block out of reset         ``cfg_clk`` edge ``f+2``, where ``f`` is the first ``cfg_clk`` edge
+                                    sampling ``cfg_rst_n`` high. Valids in cycle ``f+2`` get the
+                                    first ready, in cycle ``f+3``.
 =================================== ===================================================================
 
 - From the cycle in which ``core_rst_n`` falls, ``credit_cN_return``, ``wakeup_cN_valid`` and
   ``rf_write_cN_valid`` are low, and ``copy_cN_valid`` is ignored. They stay so until the
   pipeline has released.
-- A core reset clears the queues, the landing buffers, the link counters, ``ERROR`` and the
-  credit counters. Copies in flight are lost. The clusters' credit counters must be cleared
+- A core reset clears the queues, the landing buffers, the link counters, their ``COUNT_i``
+  snapshots, ``ERROR`` and the credit counters. Copies in flight are lost. The clusters' credit counters must be cleared
   by the same reset and must be out of reset by cycle ``e+4``, so that they count every initial
   credit. A cluster that is reset while the block is not must not send until the block has
   been reset too.

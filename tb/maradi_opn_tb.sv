@@ -213,9 +213,9 @@ module maradi_opn_tb;
   } record_t;
 
   record_t     inflight [int];        // key dst*1024+tag
-  int          free_tags [4][$];
-  int          order_q   [4][4][$];   // tags from src to dst in send order
-  int          bank_q    [4][2][$];   // tags landed in each bank, in landing order
+  fifo         free_tags [4];
+  fifo         order_q   [4][4];      // tags from src to dst in send order
+  fifo         bank_q    [4][2];      // tags landed in each bank, in landing order
   bit          grant_hist [4][2][4];  // by cycle modulo 4
 
   longint      sent_count, delivered_count, woken_count, lost_sent;
@@ -228,6 +228,8 @@ module maradi_opn_tb;
   longint      last_copy_cycle;
   longint      first_copy_after_reset;
   longint      sent_on_link [12];
+  longint      pulses_seen [4][3];    // credit pulses since the last core reset
+  longint      copies_kept [4][3];    // copies sent since then that must leave S3
 
   // reset tracking
   bit          core_quiet, cfg_quiet;
@@ -237,25 +239,27 @@ module maradi_opn_tb;
 
   function automatic void reset_tags();
     for (int d = 0; d < 4; d++) begin
-      free_tags[d].delete();
-      for (int t = 0; t < 1024; t++) free_tags[d].push_back(t);
+      int shuffled [1024];
+      for (int t = 0; t < 1024; t++) shuffled[t] = t;
       for (int t = 1023; t > 0; t--) begin
         int j, x;
         j = rnd(t + 1);
-        x = free_tags[d][t];
-        free_tags[d][t] = free_tags[d][j];
-        free_tags[d][j] = x;
+        x = shuffled[t];
+        shuffled[t] = shuffled[j];
+        shuffled[j] = x;
       end
+      free_tags[d].clear();
+      foreach (shuffled[t]) free_tags[d].push(shuffled[t]);
     end
   endfunction
 
   function automatic void flush_scoreboard();
     inflight.delete();
     for (int s = 0; s < 4; s++)
-      for (int d = 0; d < 4; d++) order_q[s][d].delete();
+      for (int d = 0; d < 4; d++) order_q[s][d].clear();
     for (int d = 0; d < 4; d++) begin
-      bank_q[d][0].delete();
-      bank_q[d][1].delete();
+      bank_q[d][0].clear();
+      bank_q[d][1].clear();
     end
     reset_tags();
   endfunction
@@ -265,7 +269,7 @@ module maradi_opn_tb;
     int keys [$];
     foreach (inflight[key]) if (inflight[key].expect_lost) keys.push_back(key);
     foreach (keys[i]) begin
-      free_tags[keys[i] / 1024].push_back(keys[i] % 1024);
+      free_tags[keys[i] / 1024].push(keys[i] % 1024);
       inflight.delete(keys[i]);
     end
   endfunction
@@ -281,6 +285,7 @@ module maradi_opn_tb;
   typedef struct {
     logic [7:0]  addr;
     logic [31:0] data;
+    longint      at;                  // first core cycle in which the valid may rise
   } axi_op_t;
 
   axi_op_t     wr_ops [$];
@@ -300,12 +305,14 @@ module maradi_opn_tb;
   // pins only through the engine.
   event cycle_end;
   bit   core_rst_req, cfg_rst_req;
+  int   cfg_phase;                    // cyc % 2 of the cycles that follow a cfg_clk edge
 
   task automatic engine();
     bit first_half;
 
     @(negedge core_clk);
     first_half = cfg_clk;
+    if (first_half) cfg_phase = int'(cyc % 2);
     core_rst_n = core_rst_req;
     cfg_rst_n  = cfg_rst_req;
     drive_core_inputs();
@@ -375,14 +382,18 @@ module maradi_opn_tb;
               fail("bench ran out of tags");
               tag = 0;
             end else begin
-              tag = free_tags[dst].pop_front();
+              tag = free_tags[dst].pop();
             end
             copy_tag[n][10*k +: 10] = 10'(tag);
             rec = '{src: 2'(n), lane: 1'(k), value: plan_value[n][k], tag: 10'(tag), sent: cyc,
                     expect_lost: plan_lost[n][k], woken: 0, bank: 0, wake: 0};
             inflight[dst * 1024 + tag] = rec;
-            if (!plan_lost[n][k]) order_q[n][dst].push_back(tag);
-            else lost_sent++;
+            if (!plan_lost[n][k]) begin
+              order_q[n][dst].push(tag);
+              copies_kept[n][(n ^ dst) - 1]++;
+            end else begin
+              lost_sent++;
+            end
             sent_count++;
             sent_on_link[link_index(n, n ^ dst)]++;
             last_copy_cycle = cyc;
@@ -395,8 +406,9 @@ module maradi_opn_tb;
       if (copy_valid[n] != 0 && !lookahead[n] && !plan_no_la[n])
         fail($sformatf("cluster %0d sent a copy without its lookahead", n));
 
-      // garbage while the core is in reset, up to the second cycle after the release edge
-      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 1))) begin
+      // garbage while the core is in reset, up to the last copy cycle sampled by a partition
+      // still in reset (edge e+3)
+      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 2))) begin
         copy_valid[n] = 2'(rnd(4));
         copy_value[n] = {rnd64(), rnd64()};
         copy_tag[n]   = 20'(rnd64());
@@ -431,7 +443,7 @@ module maradi_opn_tb;
     if (wr_busy && wr_taken) begin
       axi_awvalid = 0;
       axi_wvalid  = 0;
-    end else if (!wr_busy && wr_ops.size() > 0) begin
+    end else if (!wr_busy && wr_ops.size() > 0 && wr_ops[0].at <= cyc) begin
       axi_op_t op;
       op = wr_ops.pop_front();
       axi_awaddr  = op.addr;
@@ -444,7 +456,7 @@ module maradi_opn_tb;
 
     if (rd_busy && rd_taken) begin
       axi_arvalid = 0;
-    end else if (!rd_busy && rd_ops.size() > 0) begin
+    end else if (!rd_busy && rd_ops.size() > 0 && rd_ops[0].at <= cyc) begin
       axi_op_t op;
       op = rd_ops.pop_front();
       axi_araddr  = op.addr;
@@ -517,9 +529,12 @@ module maradi_opn_tb;
     for (int n = 0; n < 4; n++) begin
       for (int r = 0; r < 3; r++) begin
         if (!core_rst_n) begin
-          credits[n][r] = 0;
+          credits[n][r]     = 0;
+          pulses_seen[n][r] = 0;
+          copies_kept[n][r] = 0;
         end else begin
-          credits[n][r] += credit_out[n][r];
+          credits[n][r]     += credit_out[n][r];
+          pulses_seen[n][r] += credit_out[n][r];
           if (credits[n][r] > LINK_DEPTH)
             fail($sformatf("cluster %0d holds %0d credits for cluster %0d, above LINK_DEPTH", n, credits[n][r], n ^ (r + 1)));
         end
@@ -599,7 +614,7 @@ module maradi_opn_tb;
       any = plan_valid[n][0] || plan_valid[n][1];
       if (plan_no_la[n]) lookahead[n] = 0;
       else lookahead[n] = any || (core_rst_n && extra_lookahead > 0 && chance(extra_lookahead));
-      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 1))) lookahead[n] = 1;
+      if (junk && (!core_rst_n || (core_release_known && cyc <= core_release_edge + 2))) lookahead[n] = 1;
     end
   endfunction
 
@@ -677,10 +692,10 @@ module maradi_opn_tb;
             fail($sformatf("rf_write_c%0d lane %0d without a grant two cycles before", n, k));
           tag = rf_tag[n][10*k +: 10];
           key = n * 1024 + tag;
-          if (bank_q[n][k].size() == 0 || bank_q[n][k][0] != tag) begin
+          if (bank_q[n][k].size() == 0 || bank_q[n][k].front() != tag) begin
             fail($sformatf("rf_write_c%0d lane %0d tag %0d out of landing order", n, k, tag));
           end else begin
-            void'(bank_q[n][k].pop_front());
+            void'(bank_q[n][k].pop());
             rec = inflight[key];
             if (rf_value[n][64*k +: 64] !== rec.value)
               fail($sformatf("rf_write_c%0d lane %0d tag %0d value %h, sent %h", n, k, tag, rf_value[n][64*k +: 64], rec.value));
@@ -689,7 +704,7 @@ module maradi_opn_tb;
             if (int'(cyc - rec.wake) < min_distance) min_distance = int'(cyc - rec.wake);
             if (int'(cyc - rec.wake) > max_distance) max_distance = int'(cyc - rec.wake);
             inflight.delete(key);
-            free_tags[n].push_back(tag);
+            free_tags[n].push(tag);
           end
         end
       end
@@ -709,15 +724,15 @@ module maradi_opn_tb;
           rec = inflight[key];
           src = rec.src;
           if (rec.expect_lost) fail($sformatf("copy from %0d to %0d tag %0d arrived but should have been lost", src, n, tag));
-          if (order_q[src][n].size() == 0 || order_q[src][n][0] != tag)
+          if (order_q[src][n].size() == 0 || order_q[src][n].front() != tag)
             fail($sformatf("copy from %0d to %0d tag %0d woke out of order", src, n, tag));
           else
-            void'(order_q[src][n].pop_front());
+            void'(order_q[src][n].pop());
           rec.woken = 1;
           rec.bank  = 1'(k);
           rec.wake  = cyc;
           inflight[key] = rec;
-          bank_q[n][k].push_back(tag);
+          bank_q[n][k].push(tag);
           if (int'(cyc - rec.sent) > max_latency) max_latency = int'(cyc - rec.sent);
           if (check_isolated_latency && cyc - rec.sent != 6)
             fail($sformatf("isolated copy from %0d to %0d woke after %0d cycles, not 6", src, n, cyc - rec.sent));
@@ -751,6 +766,43 @@ module maradi_opn_tb;
     if (pending_copies() > 0)
       fail($sformatf("%0d copies never reached the register file", pending_copies()));
     forget_lost();
+    check_pulse_totals();
+  endtask
+
+  // Once the port is empty, every bit has pulsed LINK_DEPTH times plus once per dequeue.
+  // A copy lost at a closed gate never reaches S3, so it is not counted as a dequeue.
+  function automatic void check_pulse_totals();
+    if (!core_rst_n || !core_release_known || cyc < core_release_edge + 4 + 2 * LINK_DEPTH) return;
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 3; r++)
+        if (pulses_seen[n][r] != LINK_DEPTH + copies_kept[n][r])
+          fail($sformatf("credit_c%0d_return[%0d] pulsed %0d times since reset, expected LINK_DEPTH + %0d dequeues",
+                         n, r, pulses_seen[n][r], copies_kept[n][r]));
+  endfunction
+
+  function automatic bit is_cfg_edge(longint edge_number);
+    return int'(edge_number % 2) == cfg_phase;
+  endfunction
+
+  // Queue one read and one write whose handshakes start so that the write takes effect at
+  // core edge write_edge and the read samples at read_edge. Both must be cfg_clk edges.
+  function automatic void timed_access(logic [7:0] write_addr, logic [31:0] write_data, longint write_edge,
+                                       logic [7:0] read_addr, longint read_edge);
+    if (!is_cfg_edge(write_edge) || !is_cfg_edge(read_edge)) fail("bench: timed access off the cfg_clk edges");
+    if (wr_busy || rd_busy || wr_ops.size() > 0 || rd_ops.size() > 0) fail("bench: timed access behind another");
+    wr_ops.push_back('{addr: write_addr, data: write_data, at: write_edge - 4});
+    rd_ops.push_back('{addr: read_addr, data: 0, at: read_edge - 4});
+  endfunction
+
+  task automatic wait_axi_idle();
+    while (wr_busy || rd_busy || wr_ops.size() > 0 || rd_ops.size() > 0) step();
+  endtask
+
+  task automatic expect_last(logic [1:0] write_resp, logic [31:0] read_data, logic [1:0] read_resp, string what);
+    if (wr_last_resp !== write_resp)
+      fail($sformatf("%s: write answered %b, expected %b", what, wr_last_resp, write_resp));
+    if (rd_last_resp !== read_resp || rd_last_data !== read_data)
+      fail($sformatf("%s: read gave %h/%b, expected %h/%b", what, rd_last_data, rd_last_resp, read_data, read_resp));
   endtask
 
   task automatic reset_core(int low_cycles);
@@ -761,12 +813,12 @@ module maradi_opn_tb;
 
   task automatic start_up();
     core_rst_req = 0;
-    cfg_rst_n  = 0;
+    cfg_rst_req  = 0;
     run(6);
     compare_on = 1;
     run(2);
     core_rst_req = 1;
-    cfg_rst_n  = 1;
+    cfg_rst_req  = 1;
     run(24);
   endtask
 
@@ -781,7 +833,7 @@ module maradi_opn_tb;
   task automatic axi_write(logic [7:0] addr, logic [31:0] data, output logic [1:0] resp);
     int target;
     target = wr_done_count + 1;
-    wr_ops.push_back('{addr: addr, data: data});
+    wr_ops.push_back('{addr: addr, data: data, at: 0});
     while (wr_done_count < target) step();
     resp = wr_last_resp;
   endtask
@@ -789,7 +841,7 @@ module maradi_opn_tb;
   task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp);
     int target;
     target = rd_done_count + 1;
-    rd_ops.push_back('{addr: addr, data: 0});
+    rd_ops.push_back('{addr: addr, data: 0, at: 0});
     while (rd_done_count < target) step();
     data = rd_last_data;
     resp = rd_last_resp;
@@ -857,8 +909,10 @@ module maradi_opn_tb;
     drain();
     check_isolated_latency = 0;
     $display("wakeup to register-file write distance: min %0d max %0d cycles", min_distance, max_distance);
-    if (min_distance != 4) fail($sformatf("wakeup to RF write distance into an empty bank is %0d, not 4", min_distance));
+    if (min_distance != 4 || max_distance != 4)
+      fail($sformatf("wakeup to RF write distance into an empty bank is %0d to %0d, not 4", min_distance, max_distance));
     $display("FIGURE wakeup_latency_cycles %0d", max_latency);
+    $display("FIGURE wakeup_to_write_cycles %0d", max_distance);
   endtask
 
   task automatic test_single_link();
@@ -917,6 +971,8 @@ module maradi_opn_tb;
   endtask
 
   task automatic test_core_reset();
+    longint fall, release_cycle, e, first_out;
+
     // traffic, errors and counts before the reset
     set_grants(G_RANDOM);
     for (int n = 0; n < 4; n++) rate[n] = 60;
@@ -926,25 +982,44 @@ module maradi_opn_tb;
     run(300);
     read_expect(8'h08, 32'h04, RESP_OKAY);
 
-    // reset in mid-traffic, with register accesses while it is held
+    // reset in mid-traffic, with a read at the last cfg edge before the fall and a write at
+    // the first one after it
     junk = 1;
+    fall = cyc + 10;
+    timed_access(8'h04, 32'h0, is_cfg_edge(fall + 1) ? fall + 1 : fall + 2,
+                 8'h08, is_cfg_edge(fall) ? fall : fall - 1);
+    run(10);
     core_rst_req = 0;
-    run(4);
+    wait_axi_idle();
+    expect_last(RESP_SLVERR, 32'h04, RESP_OKAY, "accesses around the fall of core_rst_n");
+
+    // register accesses while the reset is held
     read_expect(8'h00, 32'h2, RESP_OKAY);
     read_expect(8'h08, 32'h0, RESP_SLVERR);
     read_expect(8'h4C, 32'h0, RESP_SLVERR);
+    read_expect(8'h04, 32'h0, RESP_SLVERR);
     write_expect(8'h04, 32'h1, RESP_SLVERR);
     write_expect(8'h08, 32'hFF, RESP_SLVERR);
     write_expect(8'h00, 32'h3, RESP_OKAY);
     read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
     read_expect(8'h00, 32'h3, RESP_OKAY);
-    run(4);
+
+    // release with traffic waiting, a write at the last cfg edge still in reset and a read at
+    // the first one after edge e+3
     set_traffic(M_WORKLOAD);
     set_grants(G_HIGH);
     first_copy_after_reset = -1;
+    release_cycle = cyc + 10;
+    e = release_cycle + 1;
+    first_out = is_cfg_edge(e + 3) ? e + 3 : e + 4;
+    timed_access(8'h08, 32'hFF, first_out - 2, 8'h08, first_out);
+    run(10);
     core_rst_req = 1;
     run(30);
     junk = 0;
+    if (core_release_edge != e) fail($sformatf("bench: release edge %0d, planned %0d", core_release_edge, e));
+    wait_axi_idle();
+    expect_last(RESP_SLVERR, 32'h0, RESP_OKAY, "accesses around edge e+3");
     if (first_copy_after_reset != core_release_edge + 5)
       fail($sformatf("first copy after the reset went in cycle %0d, expected e+5 = %0d", first_copy_after_reset, core_release_edge + 5));
     read_expect(8'h08, 32'h0, RESP_OKAY);
@@ -978,7 +1053,7 @@ module maradi_opn_tb;
 
     // reset while a read waits for its ready
     rready_hold = 1;
-    rd_ops.push_back('{addr: 8'h0C, data: 0});
+    rd_ops.push_back('{addr: 8'h0C, data: 0, at: 0});
     run(16);
     if (!axi_rvalid) fail("read data not waiting before the cfg reset");
     cfg_rst_req = 0;
@@ -986,7 +1061,7 @@ module maradi_opn_tb;
     rready_hold = 0;
     rd_ops.delete();
     cfg_rst_req = 1;
-    wr_ops.push_back('{addr: 8'h00, data: 32'h2});
+    wr_ops.push_back('{addr: 8'h00, data: 32'h2, at: 0});
     while (wr_busy || wr_ops.size() > 0) step();
     if (wr_last_resp !== RESP_OKAY) fail("first write after the cfg reset not OKAY");
     read_expect(8'h00, 32'h2, RESP_OKAY);
@@ -1128,7 +1203,7 @@ module maradi_opn_tb;
     drain();
 
     // a read and a write of one register in the same cycle
-    rd_ops.push_back('{addr: 8'h00, data: 0});
+    rd_ops.push_back('{addr: 8'h00, data: 0, at: 0});
     axi_write(8'h00, 32'h1, resp);
     while (rd_busy || rd_ops.size() > 0) step();
     if (rd_last_data !== 32'h2) fail($sformatf("read beside a write of CTRL gave %h, expected the old 2", rd_last_data));
@@ -1137,7 +1212,7 @@ module maradi_opn_tb;
     send_one(2, 1, 2);
     run(10);
     read_expect(8'h08, 32'h05, RESP_OKAY);
-    rd_ops.push_back('{addr: 8'h08, data: 0});
+    rd_ops.push_back('{addr: 8'h08, data: 0, at: 0});
     axi_write(8'h08, 32'h01, resp);
     while (rd_busy || rd_ops.size() > 0) step();
     if (rd_last_data !== 32'h05) fail($sformatf("read beside a clear of ERROR gave %h, expected 5", rd_last_data));
@@ -1167,6 +1242,29 @@ module maradi_opn_tb;
     read_expect(8'h08, 32'h24, RESP_OKAY);
     write_expect(8'h08, 32'hFF, RESP_OKAY);
     read_expect(8'h08, 32'h00, RESP_OKAY);
+
+    // core registers during a core reset alone, with copies in flight
+    write_expect(8'h00, 32'h2, RESP_OKAY);
+    set_traffic(M_WORKLOAD);
+    run(40);
+    core_rst_req = 0;
+    run(2);
+    read_expect(8'h04, 32'h0, RESP_SLVERR);
+    read_expect(8'h08, 32'h0, RESP_SLVERR);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_SLVERR);
+    write_expect(8'h04, 32'h0, RESP_SLVERR);
+    write_expect(8'h08, 32'hFF, RESP_SLVERR);
+    write_expect(8'h48, 32'h5, RESP_SLVERR);
+    read_expect(8'h00, 32'h2, RESP_OKAY);
+    read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
+    read_expect(8'h10, 32'h0, RESP_SLVERR);
+    write_expect(8'h00, 32'h0, RESP_OKAY);
+    read_expect(8'h00, 32'h0, RESP_OKAY);
+    core_rst_req = 1;
+    run(12);
+    read_expect(8'h08, 32'h0, RESP_OKAY);
+    write_expect(8'h04, 32'h0, RESP_OKAY);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
     drain();
   endtask
 
@@ -1179,7 +1277,8 @@ module maradi_opn_tb;
     for (int i = 0; i < 140; i++) begin
       int s;
       s = sources[i % 3];
-      wait_gates_closed(s, 2);
+      wait_gates_closed(0, 1);
+      wait_gates_closed(2, 3);
       run(2);
       send_one(s, i & 1, 2);
       run(14);
@@ -1224,6 +1323,10 @@ module maradi_opn_tb;
         mode[n] = chance(80) ? M_RANDOM : M_IDLE;
       end
       extra_lookahead = rnd(40);
+
+      // the first phase starts from a core reset, so that its first dequeues meet the initial credits
+      if (phase == 0) reset_core(3);
+
       for (int i = 0; i < 12; i++) begin
         int op;
         op = rnd(10);
@@ -1245,6 +1348,9 @@ module maradi_opn_tb;
   // MAIN
   initial begin
     model = new();
+    foreach (free_tags[d]) free_tags[d] = new();
+    foreach (order_q[s, d]) order_q[s][d] = new();
+    foreach (bank_q[d, k]) bank_q[d][k] = new();
     fails = 0;
     cyc   = 0;
     compare_on = 0;
@@ -1309,6 +1415,12 @@ module maradi_opn_tb;
       for (int d = 0; d < 4; d++) pair_wakeups[n][d] = 0;
     end
     for (int i = 0; i < 12; i++) sent_on_link[i] = 0;
+    for (int n = 0; n < 4; n++)
+      for (int r = 0; r < 3; r++) begin
+        pulses_seen[n][r] = 0;
+        copies_kept[n][r] = 0;
+      end
+    cfg_phase = 0;
     flush_scoreboard();
     model.set_core_pin(0);
     model.set_cfg_pin(0);

@@ -1,8 +1,8 @@
 // Cycle-level reference model of maradi_opn at its ports.
 package opn_ref_pkg;
 
-  localparam int LINK_DEPTH = 8;
-  localparam int BANK_DEPTH = 64;
+  localparam int LINK_DEPTH = opn_pkg::LINK_DEPTH;
+  localparam int BANK_DEPTH = opn_pkg::BANK_DEPTH;
   localparam int CLUSTERS   = 4;
   localparam int LINKS      = 12;
 
@@ -19,6 +19,27 @@ package opn_ref_pkg;
     logic [9:0]  tag;
     longint      wakeup;  // cycle of the landing write
   } entry_t;
+
+  // Every queue that sits in an array is wrapped in its own object. Verilator 5.046 corrupts
+  // push_back and pop_front on an array of queues indexed by a variable (Verilator report #6921).
+  class fifo #(type T = int);
+    T items [$];
+    function void push(T item);
+      items.push_back(item);
+    endfunction
+    function T pop();
+      return items.pop_front();
+    endfunction
+    function T front();
+      return items[0];
+    endfunction
+    function int size();
+      return items.size();
+    endfunction
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
 
   // link index of the link leaving cluster c on relation r
   function automatic int link_index(int c, int r);
@@ -53,13 +74,13 @@ package opn_ref_pkg;
     copy_t     s1_copy      [CLUSTERS][2];
     int        s1_rel       [CLUSTERS][2];
     bit        dest_err     [CLUSTERS];
-    copy_t     send_q       [CLUSTERS][3][$];
+    fifo #(copy_t) send_q   [CLUSTERS][3];
     int        link_credits [CLUSTERS][3];
     bit        lout_valid   [CLUSTERS][3];
     copy_t     lout         [CLUSTERS][3];
     bit [2:0]  credit_ret   [CLUSTERS];
-    int        init_left    [CLUSTERS];
-    copy_t     in_q         [CLUSTERS][3][$];
+    int        owed         [CLUSTERS][3];  // cluster credits still to pulse
+    fifo #(copy_t) in_q     [CLUSTERS][3];
     int        rr           [CLUSTERS];
     bit        land_valid   [CLUSTERS][2];
     copy_t     land         [CLUSTERS][2];
@@ -81,7 +102,7 @@ package opn_ref_pkg;
     bit [7:0]  clear_cmd;
 
     // LANDING BUFFERS
-    entry_t    bank      [CLUSTERS][2][$];
+    fifo #(entry_t) bank [CLUSTERS][2];
     bit        grant_reg [CLUSTERS][2];
     bit        rf_valid  [CLUSTERS][2];
     copy_t     rf        [CLUSTERS][2];
@@ -100,6 +121,11 @@ package opn_ref_pkg;
     int        accepted_copies;
 
     function new();
+      foreach (send_q[p, r]) begin
+        send_q[p][r] = new();
+        in_q[p][r]   = new();
+      end
+      foreach (bank[p, k]) bank[p][k] = new();
       core_pin = 0;
       cfg_pin  = 0;
       cycle    = 0;
@@ -134,22 +160,22 @@ package opn_ref_pkg;
           land_valid[p][k]   = 0;
           land[p][k]         = '0;
           land_credits[p][k] = BANK_DEPTH;
-          bank[p][k].delete();
+          bank[p][k].clear();
           grant_reg[p][k]    = 0;
           rf_valid[p][k]     = 0;
           rf[p][k]           = '0;
         end
         for (int r = 0; r < 3; r++) begin
-          send_q[p][r].delete();
-          in_q[p][r].delete();
+          send_q[p][r].clear();
+          in_q[p][r].clear();
           link_credits[p][r] = LINK_DEPTH;
+          owed[p][r]         = LINK_DEPTH;
           lout_valid[p][r]   = 0;
           lout[p][r]         = '0;
         end
         dest_err[p]    = 0;
         credit_ret[p]  = 0;
         lout_credit[p] = 0;
-        init_left[p]   = LINK_DEPTH;
         rr[p]          = 0;
       end
     endfunction
@@ -253,11 +279,11 @@ package opn_ref_pkg;
 
     function bit partition_busy(int p);
       bit busy;
-      busy = !region_n || dest_err[p] || credit_ret[p] != 0 || lout_credit[p] != 0 || init_left[p] != 0;
+      busy = !region_n || dest_err[p] || credit_ret[p] != 0 || lout_credit[p] != 0;
       for (int k = 0; k < 2; k++)
         busy |= s1_valid[p][k] || land_valid[p][k];
       for (int r = 0; r < 3; r++)
-        busy |= send_q[p][r].size() != 0 || lout_valid[p][r] || in_q[p][r].size() != 0;
+        busy |= send_q[p][r].size() != 0 || lout_valid[p][r] || in_q[p][r].size() != 0 || owed[p][r] != 0;
       return busy;
     endfunction
 
@@ -318,13 +344,13 @@ package opn_ref_pkg;
         ctrl = data[1:0];
         return RESP_OKAY;
       end
-      if (word == 1 || word == 2) begin
+      if (word == 1 || word == 2 || (word >= 16 && word < 16 + LINKS)) begin
         if (core_rst) return RESP_SLVERR;
         if (word == 1) snap_cmd = 1;
-        else clear_cmd |= data[7:0];
+        if (word == 2) clear_cmd |= data[7:0];
         return RESP_OKAY;
       end
-      if (word == 3 || (word >= 16 && word < 16 + LINKS)) return RESP_OKAY;
+      if (word == 3) return RESP_OKAY;
       return RESP_SLVERR;
     endfunction
 
@@ -404,6 +430,10 @@ package opn_ref_pkg;
       bit [7:0]  set_bits;
       longint    now;
 
+      // CTRL acts in the core domain one edge after the cfg edge that wrote it
+      override_core = ctrl_before[0];
+      count_core    = ctrl_before[1];
+
       now         = cycle;
       top_run     = top_n;
       region_run  = region_n;
@@ -448,17 +478,15 @@ package opn_ref_pkg;
           int       valid_heads, banks_free, taken, last, count;
           int       picked [2];
 
-          // S3
-          returns = (init_left[p] > 0) ? 3'b111 : 3'b000;
-          if (init_left[p] > 0) init_left[p]--;
+          // S3 and the owed cluster credits
           for (int r = 0; r < 3; r++) begin
             bit send;
             send = send_q[p][r].size() > 0 && link_credits[p][r] > 0;
             lout_valid[p][r] = send;
-            if (send) begin
-              lout[p][r] = send_q[p][r].pop_front();
-              returns[r] = 1;
-            end
+            if (send) lout[p][r] = send_q[p][r].pop();
+            owed[p][r] += send;
+            returns[r] = owed[p][r] > 0;
+            owed[p][r] -= returns[r];
             link_credits[p][r] += old_c1[link_index(p, r + 1)] - send;
             if (link_credits[p][r] > LINK_DEPTH)
               notes.push_back($sformatf("model: link credits of cluster %0d relation %0d above depth", p, r + 1));
@@ -473,7 +501,7 @@ package opn_ref_pkg;
               if (send_q[p][r].size() >= LINK_DEPTH)
                 notes.push_back($sformatf("send queue of cluster %0d relation %0d overflowed at edge %0d", p, r + 1, now + 1));
               else
-                send_q[p][r].push_back(old_s1_copy[p][k]);
+                send_q[p][r].push(old_s1_copy[p][k]);
             end
           end
 
@@ -522,14 +550,14 @@ package opn_ref_pkg;
           if (taken == 2) begin
             for (int k = 0; k < 2; k++) begin
               land_valid[p][k] = 1;
-              land[p][k] = in_q[p][picked[k]].pop_front();
+              land[p][k] = in_q[p][picked[k]].pop();
               lout_credit[p][picked[k]] = 1;
             end
           end else if (taken == 1) begin
             int k;
             k = (land_credits[p][1] > land_credits[p][0]) ? 1 : 0;
             land_valid[p][k] = 1;
-            land[p][k] = in_q[p][picked[0]].pop_front();
+            land[p][k] = in_q[p][picked[0]].pop();
             lout_credit[p][picked[0]] = 1;
           end
           if (taken > 0) rr[p] = (last + 1) % 3;
@@ -547,7 +575,7 @@ package opn_ref_pkg;
               if (in_q[p][r - 1].size() >= LINK_DEPTH)
                 notes.push_back($sformatf("inbound queue of cluster %0d relation %0d overflowed at edge %0d", p, r, now + 1));
               else
-                in_q[p][r - 1].push_back(old_l1[i]);
+                in_q[p][r - 1].push(old_l1[i]);
             end
           end
         end
@@ -556,9 +584,9 @@ package opn_ref_pkg;
         for (int p = 0; p < CLUSTERS; p++) begin
           for (int k = 0; k < 2; k++) begin
             rf_valid[p][k] = 0;
-            if (old_grant_reg[p][k] && bank[p][k].size() > 0 && bank[p][k][0].wakeup + 4 <= now + 1) begin
+            if (old_grant_reg[p][k] && bank[p][k].size() > 0 && bank[p][k].front().wakeup + 4 <= now + 1) begin
               entry_t head;
-              head = bank[p][k].pop_front();
+              head = bank[p][k].pop();
               rf_valid[p][k] = 1;
               rf[p][k] = '{value: head.value, tag: head.tag};
             end
@@ -566,7 +594,7 @@ package opn_ref_pkg;
               if (bank[p][k].size() >= BANK_DEPTH)
                 notes.push_back($sformatf("bank %0d of cluster %0d overflowed at edge %0d", k, p, now + 1));
               else
-                bank[p][k].push_back('{value: old_land[p][k].value, tag: old_land[p][k].tag, wakeup: now});
+                bank[p][k].push('{value: old_land[p][k].value, tag: old_land[p][k].tag, wakeup: now});
             end
             grant_reg[p][k] = grant[p][k];
           end
@@ -599,8 +627,6 @@ package opn_ref_pkg;
           if (old_dest_err[p]) set_bits[p] = 1;
         end
         error_bits    = (error_bits & ~clear_now) | set_bits;
-        override_core = ctrl_before[0];
-        count_core    = ctrl_before[1];
       end
 
       // reset pipeline
