@@ -110,8 +110,10 @@ carry a copy in the same cycle. The following rules bind the cluster.
 - **Credits.** The cluster keeps a counter of send-queue credits for each remote cluster.
   It is zero while ``core_rst_n`` is asserted and counts up by one for every pulse on
   ``credit_cN_return[r-1]``. A copy to cluster ``N XOR r`` spends one credit. Two copies to
-  one remote cluster in one cycle spend two. A cluster never sends without a credit. A
-  copy sent without a credit finds its send queue full and is dropped.
+  one remote cluster in one cycle spend two. A cluster never sends without a credit. If it
+  does, copies are accepted in lane order while the send queue, counted as it stood before
+  the edge that writes it (edge ``n+2`` for a copy presented in cycle ``n``), has room for ``LINK_DEPTH`` copies, and the rest are dropped. A dropped copy
+  returns no credit.
 - **Own cluster.** A copy whose destination is ``N`` is dropped and sets ``ERROR.dest_cN``.
   It spends no credit and none is returned.
 - **Order.** Copies from one cluster to one destination leave in the order they entered.
