@@ -109,6 +109,132 @@ of its spend, and that R2 never leaves a valid head waiting while a bank with a 
 free. With the fixed L1 and C1 stages, the last two bound the uncontended round trip to
 exactly 6 cycles.
 
+Protocol models
+~~~~~~~~~~~~~~~
+
+We check the credit and gating protocol with two Murphi models in ``protocol/``. ``make
+model`` builds each run with Debian's Rumur, runs it on 4 threads (``MODEL_THREADS``) and
+gives it 300 s. A run passes only when the verifier itself reports no error. A must-fail
+run passes only when the verifier exits with its expected error. A time-out or a crash
+fails either kind.
+
+The message model (``opn_messages.m``) has two senders, one receiving port and its two
+banks. Every stage is a rule of its own, so any stage can lag by any number of steps and
+the protocol is checked apart from its timing. It checks these properties:
+
+- Ownership. Cluster, link and landing credits each add up to their depth, counting the
+  credits held by counters, the copies in flight and the credits on their way back.
+- Data and order. Every copy lands from its own link in sequence, with none lost or
+  repeated, and each bank drains in landing order.
+- Deadlock. From every state a state is reachable in which every credit is home, and Rumur
+  stops at any state with no enabled rule.
+
+The pipeline model (``opn_pipeline.m``) steps one ``core_clk`` cycle per rule. It has one or
+two senders, the receiving partition and its landing buffer, the top's L1, C1 and LC1
+stages, queues with their head registers, the link, cluster and landing counters, the
+owed-credit counters, and the reset path from ``core_rst_n`` through the synchronizer and
+top stage to the regional stages. Every region in the model has its gate and enable
+register with the terms of the gate tables. Copies, lookaheads, grants and the reset pin
+are free inputs in every cycle, within the cluster's lookahead and credit rules. On top of
+the ownership and deadlock checks above, it checks these properties:
+
+- Gating. Each cycle the model computes every region's next state as if its gate were
+  open. A region behind a closed gate must already be in that state, so the gated and
+  ungated designs run in lock step, and a closed gate never drops or delays a copy, a
+  credit or a wakeup. A copy valid at a closed gate is an error.
+- Timing. Each copy carries its age. An uncontended copy presented in cycle 0 is sent at
+  edge 3 and woken in cycle 6, and a contended one is never earlier. A link credit is
+  never back in under 6 cycles and is back in exactly 6 when uncontended.
+- Stages. No queue or counter overflows, R2 never leaves a valid head beside a bank with a
+  credit, a landing write never meets a read of the same entry, and every register-file
+  write matches the grant two cycles before.
+
+Runs
+^^^^
+
+The results below are from ``make model`` on 22 December 2026 (``MODEL_THREADS=4``). The
+whole target took 4 min 35 s including the builds. A must-fail run stops at its first
+error, so its state count varies with the threads.
+
+========================== ======================================== ========= ==== ======================================
+run                        configuration                            states    time verdict
+========================== ======================================== ========= ==== ======================================
+``messages``               2 senders, ``LINK_DEPTH`` 2, 2 entries   2,100,000 36 s no error
+                           per bank
+``pipeline``               1 sender, ``LINK_DEPTH`` 2, 2 entries    165,236   54 s no error
+                           per bank
+``pipeline_two``           2 senders, ``LINK_DEPTH`` 1, 1 entry per 108,324   41 s no error
+                           bank
+``pipeline_collision``     1 sender, 6 cluster credits,             135,808   77 s no error, collision covered 6,144
+                           ``LINK_DEPTH`` 2, 1 entry per bank                      times
+``pipeline_no_lc1``        ``pipeline`` without LC1                 4,832     0 s  receiving partition changes at a
+                                                                                   closed gate
+``pipeline_no_lc_term``    ``pipeline`` without the landing credit  4,180     0 s  receiving partition changes at a
+                           term                                                    closed gate
+``pipeline_merged_credit`` ``pipeline_collision`` with the dequeue  168       0 s  invariant "cluster credits conserved"
+                           credit ORed into the initial pulses                     failed
+========================== ======================================== ========= ==== ======================================
+
+Every pipeline run lets ``core_rst_n`` fall and rise in mid-traffic.
+
+Left out
+^^^^^^^^
+
+- Values and tags are not modelled. A copy carries a sequence number in the message model
+  and an age in the pipeline model.
+- The runs are far below the RTL's depths of 10 link credits and 64 entries per bank. No
+  run has the 6 link credits that one copy per cycle per link needs, so throughput is left
+  to the bench.
+- A receiver's third inbound link and a sender's other two relations carry no traffic.
+  The senders use links 0 and 2, so the round robin steps over an idle link.
+- The own-cluster drop, ``dest_error``, the register block, the link counters,
+  ``cfg_clk`` with its reset, scan and ``gate_override`` are left out.
+- A bank is modelled as its entry count, the read in flight and the prefetch, without SRAM
+  addresses or tag arrays.
+- ``pipeline_collision`` holds one entry per bank and is otherwise the full pipeline model.
+  The ``pipeline`` run checks the landing side at two entries.
+
+Decisions in the models
+^^^^^^^^^^^^^^^^^^^^^^^
+
+- The pipeline model gives the cluster credits a depth of their own (``CLUSTER_DEPTH``),
+  equal to ``LINK_DEPTH`` as in the RTL unless a run sets it. The send queues take that
+  many entries, because cluster credits bound them. The collision needs 5 or more (see the
+  interface note, section "Credit return"). We use 6, so the first dequeue falls inside the
+  initial pulses with one pulse still to come, and keep the link and banks small so the run
+  stays near a minute.
+- The collision is marked with a ``cover``. Rumur reports a cover that is never hit as an
+  error, so ``pipeline_collision`` fails if the collision ever becomes unreachable. Below a
+  depth of 5 the cover holds trivially.
+- The ownership invariants apply only once every reset stage has released, because the
+  stages clear their counters in different cycles.
+- The message model counts sequence numbers from the next copy to be woken and shifts them
+  at each wakeup, so one pattern of copies in flight is one state.
+- An age saturates at 6 and is pinned there once the copy waits behind another. Only
+  uncontended copies are timed exactly, and a contended copy is only checked not to be
+  early.
+- The landing buffer's grant register is left out of the closed-gate comparison, since a
+  grant that reaches a closed landing-buffer gate is dropped by design.
+
+Findings
+^^^^^^^^
+
+- **Landing credits.** Without LC1, or without the landing credit in the partition's
+  enable term, a landing credit that reaches an idle receiving partition meets a closed
+  gate and is lost (DR-14 of the design review). ``pipeline_no_lc1`` and
+  ``pipeline_no_lc_term`` keep both cases failing. On the bench, ``test=isolated`` sends
+  140 isolated copies to one receiver, more than its 128 landing credits.
+- **Credit collision.** At ``LINK_DEPTH`` 2 the initial pulses end in cycle ``e+5``, before
+  the first dequeue in ``e+8``, so the ``pipeline`` and ``pipeline_two`` runs cannot reach
+  the collision. With six cluster credits and the dequeue credit ORed into the initial
+  pulse, ``pipeline_merged_credit`` fails about ten cycles from the start. A copy accepted
+  in cycle ``e+5`` or ``e+6`` is dequeued in ``e+8`` or ``e+9`` on an initial pulse, and the
+  cluster is left one credit short. With the owed-credit counter described under "Credit loops",
+  ``pipeline_collision`` passes. On the bench, ``test=core_reset`` releases the reset with
+  traffic waiting, so the first copy is accepted in ``e+5`` inside the initial pulses at
+  ``LINK_DEPTH`` 10. After the drain the bench checks that every bit has pulsed
+  ``LINK_DEPTH`` times plus once per dequeue.
+
 Partition ports
 ~~~~~~~~~~~~~~~
 
@@ -147,7 +273,7 @@ port                width dir meaning
 
 ``busy`` is high in a cycle when any of these is occupied: an S1 lane, a send queue, a link
 output register, a ``credit_return`` or ``link_out_credit`` bit, an inbound queue, a landing
-write register, the ``dest_error`` register, the initial credit sequence, or the partition's
+write register, the ``dest_error`` register, a credit still owed to the cluster, or the partition's
 reset stage.
 
 Landing buffer

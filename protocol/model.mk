@@ -1,6 +1,6 @@
 # MODEL CHECKING
 
-MODEL_DIR ?= build/work/murphi
+MODEL_DIR ?= build/protocol/murphi
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR ?= rumur
@@ -25,8 +25,13 @@ $(eval $(call model_verifier,pipeline_two,protocol/opn_pipeline.m,s/^  SENDERS: 
 $(eval $(call model_verifier,pipeline_no_lc1,protocol/opn_pipeline.m,s/^  LC_VARIANT: 0;/  LC_VARIANT: 1;/))
 $(eval $(call model_verifier,pipeline_no_lc_term,protocol/opn_pipeline.m,s/^  LC_VARIANT: 0;/  LC_VARIANT: 2;/))
 
-model_pass := messages pipeline pipeline_two
-model_fail := pipeline_no_lc1 pipeline_no_lc_term
+# Six cluster credits put the first dequeue inside the initial pulses. One bank entry keeps the run short.
+deep_credit := s/^  CLUSTER_DEPTH: LINK_DEPTH;/  CLUSTER_DEPTH: 6;/;s/^  BANK_DEPTH: 2;/  BANK_DEPTH: 1;/
+$(eval $(call model_verifier,pipeline_collision,protocol/opn_pipeline.m,$(deep_credit)))
+$(eval $(call model_verifier,pipeline_merged_credit,protocol/opn_pipeline.m,$(deep_credit);s/^  CREDIT_VARIANT: 0;/  CREDIT_VARIANT: 1;/))
+
+model_pass := messages pipeline pipeline_two pipeline_collision
+model_fail := pipeline_no_lc1 pipeline_no_lc_term pipeline_merged_credit
 
 # A run passes only on the verifier's own verdict. A time-out, a crash or a missing verdict fails.
 model: $(addprefix $(MODEL_DIR)/,$(model_pass) $(model_fail))
@@ -39,7 +44,12 @@ model: $(addprefix $(MODEL_DIR)/,$(model_pass) $(model_fail))
 	done
 	@set -e; for run in $(model_fail); do \
 	  echo "model $$run, expected to fail"; \
+	  case $$run in \
+	    pipeline_no_lc1|pipeline_no_lc_term) message='receiving partition changes at a closed gate' ;; \
+	    pipeline_merged_credit) message='invariant "cluster credits conserved" failed' ;; \
+	  esac; \
 	  status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$run > $(MODEL_DIR)/$$run.log 2>&1 || status=$$?; \
-	  if [ $$status -eq 124 ] || ! grep -q 'receiving partition changes at a closed gate' $(MODEL_DIR)/$$run.log; then \
-	    echo "model $$run did not lose the landing credit, see $(MODEL_DIR)/$$run.log"; exit 1; fi; \
+	  grep -A2 'State Space Explored' $(MODEL_DIR)/$$run.log | tail -1; \
+	  if [ $$status -ne 1 ] || ! grep -qF "$$message" $(MODEL_DIR)/$$run.log; then \
+	    echo "model $$run did not fail with: $$message (exit $$status), see $(MODEL_DIR)/$$run.log"; exit 1; fi; \
 	done

@@ -42,7 +42,7 @@ var
   lane_seq: array[Sender] of Seq;
   sendq: array[Sender] of Queue;
   link_credits: array[Sender] of Depth;
-  credit_return: array[Sender] of Depth;    -- cluster credits on their way back
+  owed: array[Sender] of Depth;             -- owed-credit counters, paid one at a time
 
   -- links
   link: array[Sender] of Queue;             -- copies between S3 and R1
@@ -133,7 +133,7 @@ begin
     sendq[s].n := 0;
     undefine sendq[s].e;
     link_credits[s] := LINK_DEPTH;
-    credit_return[s] := LINK_DEPTH;         -- the initial credits
+    owed[s] := LINK_DEPTH;                  -- the initial credits
     link[s].n := 0;
     undefine link[s].e;
     link_credit[s] := 0;
@@ -191,16 +191,16 @@ ruleset s: Sender do
     Push(link[s], sendq[s].e[0]);
     Pop(sendq[s]);
     link_credits[s] := link_credits[s] - 1;
-    assert credit_return[s] < LINK_DEPTH "cluster credit beyond the depth";
-    credit_return[s] := credit_return[s] + 1;
+    assert owed[s] < LINK_DEPTH "cluster credit beyond the depth";
+    owed[s] := owed[s] + 1;
   end;
 
   rule "cluster takes a credit"
-    credit_return[s] > 0
+    owed[s] > 0
   ==>
   begin
     assert cluster_credits[s] < LINK_DEPTH "cluster credit at a full counter";
-    credit_return[s] := credit_return[s] - 1;
+    owed[s] := owed[s] - 1;
     cluster_credits[s] := cluster_credits[s] + 1;
   end;
 
@@ -294,7 +294,7 @@ end;
 
 invariant "cluster credits conserved"
   forall s: Sender do
-    cluster_credits[s] + lanes[s] + sendq[s].n + credit_return[s] = LINK_DEPTH
+    cluster_credits[s] + lanes[s] + sendq[s].n + owed[s] = LINK_DEPTH
   end;
 
 invariant "link credits conserved"

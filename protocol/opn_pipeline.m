@@ -1,12 +1,14 @@
 -- Cycle model of one receiving port, its landing buffer and one or two senders, with the regional gates.
 
 const
-  LINK_DEPTH: 2;
+  LINK_DEPTH: 2;        -- link credits and inbound queue entries
+  CLUSTER_DEPTH: LINK_DEPTH;   -- cluster credits and send queue entries, LINK_DEPTH in the RTL
   BANK_DEPTH: 2;
   SENDERS: 1;           -- 1 or 2 active senders
   CORE_RESET: true;     -- allow core_rst_n to fall and rise in mid-traffic
   GATE_CHECK: true;     -- stop at the first gated edge that would have changed a region
   LC_VARIANT: 0;        -- 0 as specified, 1 without the LC1 flop, 2 without the landing credit term
+  CREDIT_VARIANT: 0;    -- 0 owed-credit counter, 1 dequeue credit ORed into the initial pulses
   AGE_MAX: 6;
 
 type
@@ -15,7 +17,8 @@ type
   Bank: 0..1;
   LinkIndex: 0..2;
   Depth: 0..LINK_DEPTH;
-  Entry: 0..LINK_DEPTH-1;
+  ClusterDepth: 0..CLUSTER_DEPTH;
+  Entry: 0..CLUSTER_DEPTH-1;
   Credits: 0..BANK_DEPTH;
   Age: 0..AGE_MAX;
 
@@ -30,9 +33,9 @@ type
     g: Ghost;
   end;
 
-  -- entry 0 is the head register
+  -- entry 0 is the head register, and an inbound queue leaves its last entries unused
   Queue: record
-    n: Depth;
+    n: ClusterDepth;
     e: array[Entry] of Ghost;
   end;
 
@@ -43,7 +46,7 @@ type
     cnt: Depth;                      -- link credit counter
     out: Item;                       -- link output register
     cret: boolean;                   -- credit_return toward the receiver's relation
-    init: Depth;                     -- initial credits still to send
+    owed: ClusterDepth;              -- owed-credit counter of that relation
   end;
 
   RecvPart: record
@@ -54,7 +57,7 @@ type
     lcnt: array[Bank] of Credits;
     lcred: array[Sender] of Item;    -- link_out_credit, with the ghost of its copy
     cret: boolean;
-    init: Depth;
+    owed: ClusterDepth;
   end;
 
   BankState: record
@@ -72,7 +75,7 @@ type
   end;
 
   Cluster: record
-    cnt: Depth;
+    cnt: ClusterDepth;
     la: boolean;                     -- lookahead driven in the last cycle
   end;
 
@@ -187,7 +190,7 @@ begin
   x.cnt := LINK_DEPTH;
   Invalidate(x.out);
   x.cret := false;
-  x.init := LINK_DEPTH;
+  x.owed := CLUSTER_DEPTH;
 end;
 
 procedure ResetRecv(var x: RecvPart);
@@ -202,7 +205,7 @@ begin
     x.lcnt[k] := BANK_DEPTH;
   end;
   x.cret := false;
-  x.init := LINK_DEPTH;
+  x.owed := CLUSTER_DEPTH;
 end;
 
 procedure ResetLand(var x: LandBuf);
@@ -221,13 +224,13 @@ end;
 
 function BusySend(x: SendPart): boolean;
 begin
-  return x.rst | x.s1[0].v | x.s1[1].v | x.sq.n > 0 | x.out.v | x.cret | x.init > 0;
+  return x.rst | x.s1[0].v | x.s1[1].v | x.sq.n > 0 | x.out.v | x.cret | x.owed > 0;
 end;
 
 function BusyRecv(x: RecvPart): boolean;
 begin
   return x.rst | x.inq[0].n > 0 | x.inq[1].n > 0 | x.land[0].v | x.land[1].v
-       | x.lcred[0].v | x.lcred[1].v | x.cret | x.init > 0;
+       | x.lcred[0].v | x.lcred[1].v | x.cret | x.owed > 0;
 end;
 
 function BusyLand(x: LandBuf): boolean;
@@ -276,16 +279,18 @@ begin
   end;
 
   -- cluster credit
-  assert !(deq & cur.init > 0) "initial and dequeue credit in one cycle";
-  nx.cret := deq | cur.init > 0;
-  if cur.init > 0 then
-    nx.init := cur.init - 1;
+  -- The first copy can be dequeued inside the initial train only from a depth of 5 on, so
+  -- smaller depths pass the cover trivially.
+  cover "dequeue while cluster credits are owed" CLUSTER_DEPTH < 5 | (deq & cur.owed > 0);
+  nx.cret := deq | cur.owed > 0;
+  if cur.owed > 0 & (!deq | CREDIT_VARIANT = 1) then
+    nx.owed := cur.owed - 1;
   end;
 
   -- S2, lane 0 first
   for k: Lane do
     if cur.s1[k].v then
-      assert nx.sq.n < LINK_DEPTH "copy dropped at a full send queue";
+      assert nx.sq.n < CLUSTER_DEPTH "copy dropped at a full send queue";
       Push(nx.sq, cur.s1[k].g);
     end;
   end;
@@ -383,10 +388,10 @@ begin
     end;
   end;
 
-  -- own initial credits
-  nx.cret := cur.init > 0;
-  if cur.init > 0 then
-    nx.init := cur.init - 1;
+  -- own initial credits, with no dequeue on this side
+  nx.cret := cur.owed > 0;
+  if cur.owed > 0 then
+    nx.owed := cur.owed - 1;
   end;
 end;
 
@@ -551,7 +556,7 @@ begin
     else
       clu[s].cnt := clu[s].cnt - (s = 0 ? a0 : a1);
       if snd[s].cret then
-        assert clu[s].cnt < LINK_DEPTH "cluster credit at a full counter";
+        assert clu[s].cnt < CLUSTER_DEPTH "cluster credit at a full counter";
         clu[s].cnt := clu[s].cnt + 1;
       end;
     end;
@@ -622,7 +627,7 @@ end;
 invariant "cluster credits conserved"
   Released() -> forall s: Sender do
     clu[s].cnt + (snd[s].s1[0].v ? 1 : 0) + (snd[s].s1[1].v ? 1 : 0) + snd[s].sq.n
-    + (snd[s].cret ? 1 : 0) + snd[s].init = LINK_DEPTH
+    + (snd[s].cret ? 1 : 0) + snd[s].owed = CLUSTER_DEPTH
   end;
 
 invariant "link credits conserved"
@@ -638,5 +643,5 @@ invariant "landing credits conserved"
   end;
 
 liveness "every credit can come home"
-  forall s: Sender do snd[s].cnt = LINK_DEPTH & clu[s].cnt = LINK_DEPTH end
+  forall s: Sender do snd[s].cnt = LINK_DEPTH & clu[s].cnt = CLUSTER_DEPTH end
   & forall k: Bank do rcv.lcnt[k] = BANK_DEPTH end;
