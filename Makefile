@@ -128,3 +128,17 @@ ci: bench
 
 bench:
 	for level in opn_port maradi_opn; do signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench; done
+
+# SCAN SHIFT
+# Runs on the netlists stitched by flow/lib/scan_chains.tcl. The bad case
+# leaves one SI of partition chain 0 open, and must fail on that chain alone.
+SCAN_ROOT ?= build
+.PHONY: scan-shift
+scan-shift:
+	BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh opn_port
+	BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh maradi_opn
+	if BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh --bad opn_port > $(SCAN_ROOT)/opn_port/scan_shift_bad.log 2>&1; then \
+		echo "SCAN-FAIL scan_shift passed the bad case"; exit 1; fi
+	grep 'SCAN-FAIL chain 0:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
+	grep -q 'SCAN-PASS chain 1:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
+	@echo "scan_shift: bad case failed as expected"
