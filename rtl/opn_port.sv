@@ -269,17 +269,27 @@ module opn_port
   end
 
   // BUSY
-  assign busy = !reset_stage
-             || (|owed_any)
-             || (|s1_target[0])
-             || (|s1_target[1])
-             || (|send_head_valid)
-             || (|link_out_valid)
-             || (|credit_return)
-             || (|inbound_head_valid)
-             || (|land_valid)
-             || (|link_out_credit)
-             || dest_error;
+  // busy is registered, so the port is a flop output. Its next value is the OR of every stage's next
+  // occupancy, reduced to the terms below: a link output, credit return, link credit or landing write
+  // register is only loaded from a head, a queue or an owed counter that is already in the OR, an empty
+  // queue's head fills only from its input, and a valid copy always loads S1 or dest_error. busy is
+  // therefore high in every cycle in which any stage register holds work, and it stays high for one cycle
+  // more after the last reset stage releases.
+  logic busy_next;
+
+  assign busy_next = !reset_n
+                  || !reset_stage
+                  || (|copy_valid)
+                  || (|s1_target[0])
+                  || (|s1_target[1])
+                  || (|send_head_valid)
+                  || (|owed_any)
+                  || (|link_in_valid)
+                  || (|inbound_head_valid);
+
+  always_ff @(posedge core_clk) begin
+    busy <= busy_next;
+  end
 
   // SCAN
   assign scan_out = 2'b00;

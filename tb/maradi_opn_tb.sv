@@ -180,6 +180,7 @@ module maradi_opn_tb;
     int       dst;
     bit       no_lookahead;
     bit       expect_lost;
+    bit       no_credit;              // sent without a send-queue credit
   } oneshot_t;
 
   traffic_t    mode       [4];
@@ -198,6 +199,7 @@ module maradi_opn_tb;
   bit          plan_no_la [4];
   logic [63:0] plan_value [4][2];
   bit          la_forced_low [4];
+  logic [1:0]  grant_once [4];        // extra grants for the next cycle only
 
   // SCOREBOARD
   typedef struct packed {
@@ -219,6 +221,7 @@ module maradi_opn_tb;
   bit          grant_hist [4][2][4];  // by cycle modulo 4
 
   longint      sent_count, delivered_count, woken_count, lost_sent;
+  int          dropped_planned;
   longint      window_start, window_end, window_writes;
   longint      pair_wakeups [4][4];
   longint      pair_window_start, pair_window_end;
@@ -421,6 +424,8 @@ module maradi_opn_tb;
         G_TOGGLE: grant[n] = {1'(cyc[0] ^ n[0]), 1'(!(cyc[0] ^ n[0]))};
         default:  grant[n] = {chance(70), chance(70)};
       endcase
+      grant[n] |= grant_once[n];
+      grant_once[n] = 0;
       grant_hist[n][0][cyc % 4] = grant[n][0];
       grant_hist[n][1][cyc % 4] = grant[n][1];
     end
@@ -479,7 +484,7 @@ module maradi_opn_tb;
         // the write takes effect two core cycles on and acts one more later, so a copy
         // lost two cycles from now sets its bit at the same edge as the clear
         oneshots.push_back('{at: cyc + 2, src: clear_race_src, lane: 0, dst: clear_race_dst,
-                             no_lookahead: 1, expect_lost: 1});
+                             no_lookahead: 1, expect_lost: 1, no_credit: 0});
         clear_race_armed = 0;
       end
     end
@@ -566,8 +571,13 @@ module maradi_opn_tb;
       oneshot_t o;
       o = oneshots[i];
       if (o.at == next) begin
-        if (o.dst != o.src && !take_credit(o.src, o.dst))
+        if (o.no_credit) begin
+          if (credits[o.src][(o.src ^ o.dst) - 1] != 0)
+            fail($sformatf("bench: cluster %0d still holds a credit for an uncredited copy to %0d", o.src, o.dst));
+          if (o.expect_lost) dropped_planned++;
+        end else if (o.dst != o.src && !take_credit(o.src, o.dst)) begin
           fail($sformatf("bench has no credit for a scheduled copy from %0d to %0d", o.src, o.dst));
+        end
         plan_valid[o.src][o.lane] = 1;
         plan_dst[o.src][o.lane]   = o.dst;
         plan_lost[o.src][o.lane]  = o.expect_lost;
@@ -822,10 +832,16 @@ module maradi_opn_tb;
     run(24);
   endtask
 
+  // send one copy at cycle cyc+2 without taking a send-queue credit
+  task automatic send_uncredited(int src, int lane, int dst, bit expect_lost);
+    oneshots.push_back('{at: cyc + 2, src: src, lane: lane, dst: dst, no_lookahead: 0,
+                         expect_lost: expect_lost, no_credit: 1});
+  endtask
+
   // send one copy at cycle cyc+2, with its lookahead unless told otherwise
   task automatic send_one(int src, int lane, int dst, bit no_lookahead = 0, bit expect_lost = 0);
     oneshots.push_back('{at: cyc + 2, src: src, lane: lane, dst: dst, no_lookahead: no_lookahead,
-                         expect_lost: expect_lost});
+                         expect_lost: expect_lost, no_credit: 0});
   endtask
 
   // AXI ACCESS
@@ -877,6 +893,53 @@ module maradi_opn_tb;
       waited++;
     end
     if (model.gate_en[a] || model.gate_en[b]) fail("gates never closed");
+  endtask
+
+  // Block receiver dst with its grants low and let src send to it until its landing banks,
+  // its inbound queue and the send queue of src are full and src holds no credit for dst.
+  task automatic fill_send_queue(int src, int dst);
+    int r, waited;
+    r = (src ^ dst) - 1;
+    grant_mode[dst] = G_LOW;
+    single_dest[src] = dst;
+    mode[src] = M_SINGLE;
+    waited = 0;
+    while (!link_blocked(src, dst) && waited < 600) begin
+      step();
+      waited++;
+    end
+    mode[src] = M_IDLE;
+    run(12);
+    if (!link_blocked(src, dst))
+      fail($sformatf("link from %0d to %0d not blocked: send queue %0d, %0d cluster credits, %0d link credits, inbound queue %0d",
+                     src, dst, model.send_q[src][r].size(), credits[src][r], model.link_credits[src][r],
+                     model.in_q[dst][r].size()));
+  endtask
+
+  function automatic bit link_blocked(int src, int dst);
+    int r;
+    r = (src ^ dst) - 1;
+    return model.send_q[src][r].size() == LINK_DEPTH && credits[src][r] == 0 && model.link_credits[src][r] == 0
+           && model.in_q[dst][r].size() == LINK_DEPTH && model.land_credits[dst][0] == 0 && model.land_credits[dst][1] == 0;
+  endfunction
+
+  function automatic void check_send_queue(int src, int dst, int size);
+    int r;
+    r = (src ^ dst) - 1;
+    if (model.send_q[src][r].size() != size)
+      fail($sformatf("bench: send queue from %0d to %0d holds %0d copies in the model, planned %0d",
+                     src, dst, model.send_q[src][r].size(), size));
+  endfunction
+
+  task automatic wait_credit(int src, int dst);
+    int r, waited;
+    r = (src ^ dst) - 1;
+    waited = 0;
+    while (credits[src][r] == 0 && waited < 40) begin
+      step();
+      waited++;
+    end
+    if (credits[src][r] == 0) fail($sformatf("no credit came back to cluster %0d for cluster %0d", src, dst));
   endtask
 
   // TESTS
@@ -1110,9 +1173,9 @@ module maradi_opn_tb;
 
     // copies without lookahead right behind an accepted one
     wait_gates_closed(0, 2);
-    oneshots.push_back('{at: cyc + 2, src: 0, lane: 0, dst: 2, no_lookahead: 0, expect_lost: 0});
-    oneshots.push_back('{at: cyc + 3, src: 0, lane: 1, dst: 2, no_lookahead: 1, expect_lost: 0});
-    oneshots.push_back('{at: cyc + 4, src: 0, lane: 0, dst: 1, no_lookahead: 1, expect_lost: 0});
+    oneshots.push_back('{at: cyc + 2, src: 0, lane: 0, dst: 2, no_lookahead: 0, expect_lost: 0, no_credit: 0});
+    oneshots.push_back('{at: cyc + 3, src: 0, lane: 1, dst: 2, no_lookahead: 1, expect_lost: 0, no_credit: 0});
+    oneshots.push_back('{at: cyc + 4, src: 0, lane: 0, dst: 1, no_lookahead: 1, expect_lost: 0, no_credit: 0});
     run(30);
     read_expect(8'h08, 32'h28, RESP_OKAY);
 
@@ -1137,6 +1200,32 @@ module maradi_opn_tb;
     write_expect(8'h08, 32'h40, RESP_OKAY);
     read_expect(8'h08, 32'h00, RESP_OKAY);
 
+    // copies sent without a credit into a full send queue
+    fill_send_queue(0, 1);
+    send_uncredited(0, 0, 1, 1);
+    run(6);
+    send_uncredited(0, 1, 1, 1);
+    run(6);
+    send_uncredited(0, 0, 1, 1);
+    send_uncredited(0, 1, 1, 1);
+    run(6);
+    send_one(0, 0, 2);
+    send_uncredited(0, 1, 1, 1);
+    run(6);
+    check_send_queue(0, 1, LINK_DEPTH);
+
+    // one credit back, then two copies: lane 0 takes the last slot and lane 1 is dropped
+    grant_once[1] = 2'b01;
+    wait_credit(0, 1);
+    check_send_queue(0, 1, LINK_DEPTH - 1);
+    send_one(0, 0, 1);
+    send_uncredited(0, 1, 1, 1);
+    run(6);
+    check_send_queue(0, 1, LINK_DEPTH);
+    if (credits[0][0] != 0) fail("cluster 0 got a credit back for a dropped copy");
+    drain();
+    read_expect(8'h08, 32'h00, RESP_OKAY);
+
     // lost copies on both lanes of cluster 0
     wait_gates_closed(0, 3);
     send_one(0, 0, 3, 1, 1);
@@ -1151,6 +1240,9 @@ module maradi_opn_tb;
     drain();
     read_expect(8'h08, 32'h00, RESP_OKAY);
     $display("copies sent without lookahead and lost: %0d, model counted %0d", lost_sent, model.lost_copies);
+    $display("copies sent without a credit and dropped: %0d, model counted %0d", dropped_planned, model.dropped_copies);
+    if (model.dropped_copies != dropped_planned)
+      fail($sformatf("model dropped %0d uncredited copies, the test planned %0d", model.dropped_copies, dropped_planned));
   endtask
 
   task automatic test_registers();
@@ -1386,6 +1478,7 @@ module maradi_opn_tb;
     wr_done_count = 0; rd_done_count = 0;
     rready_hold = 0; bready_hold = 0;
     sent_count = 0; delivered_count = 0; woken_count = 0; lost_sent = 0;
+    dropped_planned = 0;
     window_start = -1; window_end = -1; window_writes = 0;
     pair_window_start = -1; pair_window_end = -1;
     max_latency = 0; min_distance = 1000000; max_distance = 0;
@@ -1403,6 +1496,7 @@ module maradi_opn_tb;
       copy_dest[n] = 0;
       lookahead[n] = 0;
       grant[n] = 0;
+      grant_once[n] = 0;
       plan_no_la[n] = 0;
       for (int k = 0; k < 2; k++) begin
         plan_valid[n][k] = 0;

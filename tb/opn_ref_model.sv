@@ -119,6 +119,7 @@ package opn_ref_pkg;
     string     notes [$];
     int        lost_copies;
     int        accepted_copies;
+    int        dropped_copies;    // sent without a credit into a full send queue
 
     function new();
       foreach (send_q[p, r]) begin
@@ -137,6 +138,7 @@ package opn_ref_pkg;
       clear_cmd = 0;
       lost_copies = 0;
       accepted_copies = 0;
+      dropped_copies = 0;
       foreach (copy_valid[n]) begin
         copy_valid[n] = 0;
         copy_value[n] = 0;
@@ -477,6 +479,11 @@ package opn_ref_pkg;
           int       order [3];
           int       valid_heads, banks_free, taken, last, count;
           int       picked [2];
+          int       queued [3];
+
+          // S2 judges room against the send queue as it stands before this edge, so the
+          // dequeue at the same edge makes no room
+          for (int r = 0; r < 3; r++) queued[r] = send_q[p][r].size();
 
           // S3 and the owed cluster credits
           for (int r = 0; r < 3; r++) begin
@@ -498,10 +505,12 @@ package opn_ref_pkg;
             if (old_s1_valid[p][k]) begin
               int r;
               r = old_s1_rel[p][k] - 1;
-              if (send_q[p][r].size() >= LINK_DEPTH)
-                notes.push_back($sformatf("send queue of cluster %0d relation %0d overflowed at edge %0d", p, r + 1, now + 1));
-              else
+              if (queued[r] >= LINK_DEPTH) begin
+                dropped_copies++;
+              end else begin
                 send_q[p][r].push(old_s1_copy[p][k]);
+                queued[r]++;
+              end
             end
           end
 

@@ -14,7 +14,10 @@ set block_views {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # FLOORPLAN
-set core_rows 160                 ;# 43.2 um of core height
+# The row count sets the partition's aspect, and with it the top's spine,
+# since the top is 2:1 and two partitions stack in its height. 180 rows give
+# a spine of about 56 um, which holds the top's cells at 50% with the SRAMs.
+set core_rows 180                 ;# 48.6 um of core height
 set core_margin 1.08
 set utilization 0.58              ;# after placement
 set growth 0.15                   ;# tree, repair and hold buffers
