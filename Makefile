@@ -123,11 +123,15 @@ check-floorplan: build/opn_port/place.odb
 	@echo "check_floorplan: bad case failed as expected"
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci bench
-ci: bench
+# Run with make -j 3: the sign-off groups of both levels need only the
+# sources and run beside the flow.
+.PHONY: ci bench bench-opn_port bench-maradi_opn
+ci: bench ci-flow
 
-bench:
-	for level in opn_port maradi_opn; do signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench; done
+bench: bench-opn_port bench-maradi_opn
+
+bench-opn_port bench-maradi_opn: bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*.ci
 
 # SCAN SHIFT
 # Runs on the netlists stitched by flow/lib/scan_chains.tcl. The bad case

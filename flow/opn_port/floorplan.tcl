@@ -3,16 +3,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The netlist already holds the SDFHx1 swap. 15% is added for the tree and
-# repair, and the core is sized for 58% after placement at a fixed height,
-# so the width follows the logic.
+# The netlist already holds the SDFHx1 swap. The core is sized for 58% after
+# placement at a fixed height, so the width follows the logic. Placement adds
+# the taps and its repair buffers but removes more of the synthesis buffers,
+# so the allowance is small. The tree and hold buffers come on top later.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set core_height [expr {$core_rows * 0.27}]
-set core_width [expr {ceil($cell_area * (1.0 + $growth) / $utilization / $core_height / 0.054) * 0.054}]
+set core_width [expr {ceil($cell_area * (1.0 + $placement_growth) / $utilization / $core_height / 0.054) * 0.054}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
