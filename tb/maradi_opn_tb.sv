@@ -571,6 +571,8 @@ module maradi_opn_tb;
       oneshot_t o;
       o = oneshots[i];
       if (o.at == next) begin
+        if (plan_valid[o.src][o.lane])
+          fail($sformatf("bench: two copies planned on lane %0d of cluster %0d", o.lane, o.src));
         if (o.no_credit) begin
           if (credits[o.src][(o.src ^ o.dst) - 1] != 0)
             fail($sformatf("bench: cluster %0d still holds a credit for an uncredited copy to %0d", o.src, o.dst));
@@ -1035,6 +1037,7 @@ module maradi_opn_tb;
 
   task automatic test_core_reset();
     longint fall, release_cycle, e, first_out;
+    longint woken_before, written_before;
 
     // traffic, errors and counts before the reset
     set_grants(G_RANDOM);
@@ -1096,12 +1099,35 @@ module maradi_opn_tb;
     run(60);
     write_expect(8'h04, 32'h0, RESP_OKAY);
     for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
-    for (int s = 0; s < 4; s++)
-      for (int r = 1; r <= 3; r++) send_one(s, r & 1, s ^ r);
+    for (int s = 0; s < 4; s++) begin
+      send_one(s, 0, s ^ 1);
+      send_one(s, 1, s ^ 2);
+    end
+    run(1);
+    for (int s = 0; s < 4; s++) send_one(s, 0, s ^ 3);
     drain(200);
     set_traffic(M_WORKLOAD);
     set_grants(G_HIGH);
     run(200);
+    drain();
+
+    // reset while every inbound head of a blocked receiver holds a copy
+    fill_send_queue(0, 1);
+    send_one(2, 0, 1);
+    send_one(3, 1, 1);
+    run(12);
+    for (int r = 0; r < 3; r++)
+      if (model.in_q[1][r].size() == 0) fail($sformatf("bench: inbound queue %0d of cluster 1 empty before the reset", r));
+    reset_core(3);
+    set_grants(G_HIGH);
+    woken_before = woken_count;
+    written_before = delivered_count;
+    run(40);
+    if (woken_count != woken_before || delivered_count != written_before)
+      fail($sformatf("%0d wakeups and %0d register-file writes after the reset with no copy sent",
+                     woken_count - woken_before, delivered_count - written_before));
+    set_traffic(M_WORKLOAD);
+    run(100);
     drain();
   endtask
 
