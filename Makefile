@@ -9,6 +9,9 @@ MAKEFLAGS += --no-builtin-rules
 ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk
 endif
+ifneq ($(wildcard flow/backend.mk),)
+include flow/backend.mk
+endif
 
 THREADS ?= 8
 export THREADS
@@ -21,7 +24,7 @@ PORT_RTL := $(call design_files,opn_port)
 TOP_RTL := $(call design_files,maradi_opn)
 CORNERS := SS TT FF
 
-.PHONY: synth-port place-port views-port synth-top place-top early ci-flow check-floorplan FORCE
+.PHONY: synth-port place-port views-port synth-top place-top scan early ci-flow check-floorplan FORCE
 FORCE: ;
 
 synth-port: build/opn_port/synth/opn_port.v
@@ -29,6 +32,7 @@ place-port: build/opn_port/place.odb
 views-port: build/opn_port/views/opn_port.lef
 synth-top: build/maradi_opn/synth/maradi_opn.v
 place-top: build/maradi_opn/place.odb
+scan: build/opn_port/scan.odb build/maradi_opn/scan.odb
 
 # CONTENT STAMPS
 # A stamp lists the hashes of a stage's inputs and settings. It is rewritten
@@ -89,12 +93,27 @@ build/%/place.odb: build/%/global_place.odb build/%/place.sha
 	$(call sdc_clean,build/$*/place.log)
 	@sed -n '1,12p' build/$*/place.timing.rpt
 
+# SCAN CHAINS
+# Stitched by location on the placed database. The top counts the chains
+# through its partitions from the partition's chain report.
+build/%/scan.sha: FORCE
+	$(call stamp,flow/lib/scan_chains.tcl)
+
+build/%/scan.odb: build/%/place.odb build/%/scan.sha
+	DESIGN=$* $(OPENROAD) -log build/$*/scan.log flow/lib/scan_chains.tcl > /dev/null
+	@grep -E '^scan chains: [0-9]+ chains written' build/$*/scan.log
+
+build/%/scan_chains.txt build/%/scan.v: build/%/scan.odb
+	@test -s $@
+
+build/maradi_opn/scan.odb: build/opn_port/scan_chains.txt
+
 # PARTITION VIEWS
 # One session a corner, so that no view takes another corner's delays.
 build/opn_port/views/inputs.sha: FORCE
 	$(call stamp,flow/lib/views.tcl flow/lib/platform.tcl flow/lib/session.tcl flow/opn_port/setup.tcl constraints/opn_port.func.sdc)
 
-build/opn_port/views/opn_port_%.lib: build/opn_port/place.odb build/opn_port/views/inputs.sha
+build/opn_port/views/opn_port_%.lib: build/opn_port/scan.odb build/opn_port/views/inputs.sha
 	DESIGN=opn_port CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log build/opn_port/views/$*.log flow/lib/views.tcl > /dev/null
 	$(call sdc_clean,build/opn_port/views/$*.log)
 

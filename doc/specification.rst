@@ -239,7 +239,7 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 Relation-indexed buses pack relation ``r`` at index ``r-1``. Every output is a flip-flop
-output, except ``busy`` (an OR of flip-flop outputs) and ``scan_out``.
+output, except ``scan_out`` before scan insertion.
 
 =================== ===== === =======================================================
 port                width dir meaning
@@ -274,7 +274,9 @@ port                width dir meaning
 ``busy`` is high in a cycle when any of these is occupied: an S1 lane, a send queue, a link
 output register, a ``credit_return`` or ``link_out_credit`` bit, an inbound queue, a landing
 write register, the ``dest_error`` register, a credit still owed to the cluster, or the partition's
-reset stage.
+reset stage. ``busy`` is itself a flip-flop, loaded with the OR of the stages' next occupancy,
+so it follows the stages in the same cycle and stays high for one cycle after the reset stage
+releases.
 
 Landing buffer
 ~~~~~~~~~~~~~~
