@@ -165,3 +165,16 @@ scan-shift:
 	grep 'SCAN-FAIL chain 0:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
 	grep -q 'SCAN-PASS chain 1:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
 	@echo "scan_shift: bad case failed as expected"
+
+# FOUR-STATE RESET CHECK
+# The bad case keeps one landing-buffer register unknown through the reset, and
+# must fail on the register-file write valid that it drives.
+XCHECK_OUT ?= build/xcheck
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(XCHECK_OUT)
+	XCHECK_OUT=$(XCHECK_OUT) tests/xcheck/run.sh
+	if XCHECK_OUT=$(XCHECK_OUT) tests/xcheck/run.sh --bad > $(XCHECK_OUT)/bad.log 2>&1; then \
+		echo "XCHECK-FAIL xcheck passed the bad case"; exit 1; fi
+	grep -m 1 'XCHECK-FAIL cycle [0-9]*: rf_write_c1_valid is unknown' $(XCHECK_OUT)/bad.log
+	@echo "xcheck: bad case failed as expected"

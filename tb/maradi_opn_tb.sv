@@ -1111,23 +1111,41 @@ module maradi_opn_tb;
     run(200);
     drain();
 
-    // reset while every inbound head of a blocked receiver holds a copy
+    // reset while every inbound head of a blocked receiver holds a copy, after a snapshot of
+    // nonzero counts
+    write_expect(8'h04, 32'h0, RESP_OKAY);
     fill_send_queue(0, 1);
     send_one(2, 0, 1);
     send_one(3, 1, 1);
     run(12);
     for (int r = 0; r < 3; r++)
       if (model.in_q[1][r].size() == 0) fail($sformatf("bench: inbound queue %0d of cluster 1 empty before the reset", r));
-    reset_core(3);
+    core_rst_req = 0;
+    run(3);
     set_grants(G_HIGH);
+
+    // The SNAPSHOT write takes effect at edge e+2, the last one in reset. A toggle that got
+    // through would act at e+3, the first edge at which the counters run.
+    release_cycle = cyc + 10;
+    if (!is_cfg_edge(release_cycle + 3)) release_cycle++;
+    e = release_cycle + 1;
+    timed_access(8'h04, 32'h0, e + 2, 8'h44, e + 4);
+    run(int'(release_cycle - cyc));
+    core_rst_req = 1;
     woken_before = woken_count;
     written_before = delivered_count;
     run(40);
+    if (core_release_edge != e) fail($sformatf("bench: release edge %0d, planned %0d", core_release_edge, e));
     if (woken_count != woken_before || delivered_count != written_before)
       fail($sformatf("%0d wakeups and %0d register-file writes after the reset with no copy sent",
                      woken_count - woken_before, delivered_count - written_before));
+    wait_axi_idle();
+    expect_last(RESP_SLVERR, 32'h0, RESP_OKAY, "SNAPSHOT write at the last edge in reset");
+
+    // counted traffic after the reset, with no snapshot since it
     set_traffic(M_WORKLOAD);
     run(100);
+    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
     drain();
   endtask
 

@@ -188,6 +188,7 @@ package opn_ref_pkg;
         l1[i]       = '0;
         c1[i]       = 0;
         counter[i]  = 0;
+        snapshot[i] = 0;
       end
       for (int p = 0; p < CLUSTERS; p++) begin
         lc1[p][0]  = 0;
@@ -197,7 +198,7 @@ package opn_ref_pkg;
       error_bits     = 0;
       override_core  = 0;
       count_core     = 0;
-      snapshot_known = 0;
+      snapshot_known = 1;
     endfunction
 
     function void clear_core();
