@@ -12,6 +12,9 @@ endif
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 endif
+ifneq ($(wildcard flow/top.mk),)
+include flow/top.mk
+endif
 
 THREADS ?= 8
 export THREADS
@@ -121,9 +124,11 @@ build/opn_port/views/opn_port.lef: build/opn_port/views/opn_port_ss.lib build/op
 	@test -s $@
 
 # EARLY SIGN-OFF
-early: build/opn_port/place.odb build/maradi_opn/synth/maradi_opn.v
-	signoff run signoff/opn_port.toml --early build/opn_port/place.odb --out $(SIGNOFF_OUT)/opn_port.early
-	signoff run signoff/maradi_opn.toml --early build/maradi_opn/synth/maradi_opn.v --out $(SIGNOFF_OUT)/maradi_opn.early
+# Both levels on their placed and stitched databases. The top reads the
+# partition through its views.
+early: build/opn_port/scan.odb build/maradi_opn/scan.odb
+	signoff run signoff/opn_port.toml --early build/opn_port/scan.odb --out $(SIGNOFF_OUT)/opn_port.early
+	signoff run signoff/maradi_opn.toml --early build/maradi_opn/scan.odb --out $(SIGNOFF_OUT)/maradi_opn.early
 
 # CI
 # Synthesis and global placement of the partition. Each stage stops on an
@@ -132,20 +137,27 @@ early: build/opn_port/place.odb build/maradi_opn/synth/maradi_opn.v
 ci-flow: build/opn_port/global_place.odb
 
 # FLOORPLAN AND SCAN CHECK
-# The bad case must fail, so that the check is seen to catch a fault.
-check-floorplan: build/opn_port/place.odb
+# Each bad case must fail on its own check, so that the check is seen to
+# catch the fault.
+define bad_case
+	if DESIGN=$(1) CASE=tests/cases/$(2).tcl $(OPENROAD) scripts/check_floorplan.tcl > build/$(1)/check_$(2).log 2>&1; then \
+		echo "FLOW-FAIL check_floorplan passed the bad case tests/cases/$(2).tcl"; exit 1; fi
+	grep -q '$(3)' build/$(1)/check_$(2).log
+	@echo "check_floorplan: bad case $(2) failed as expected"
+endef
+
+check-floorplan: build/opn_port/scan.odb build/maradi_opn/scan.odb
 	DESIGN=opn_port $(OPENROAD) scripts/check_floorplan.tcl
-	if [ -f build/maradi_opn/place.odb ]; then DESIGN=maradi_opn $(OPENROAD) scripts/check_floorplan.tcl; fi
-	if DESIGN=opn_port CASE=tests/cases/floorplan_pin_side.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/opn_port/check_case.log 2>&1; then \
-		echo "FLOW-FAIL check_floorplan passed the bad case tests/cases/floorplan_pin_side.tcl"; exit 1; fi
-	grep -q 'CHECK-FAIL pin side' build/opn_port/check_case.log
-	@echo "check_floorplan: bad case failed as expected"
+	DESIGN=maradi_opn $(OPENROAD) scripts/check_floorplan.tcl
+	$(call bad_case,opn_port,floorplan_pin_side,CHECK-FAIL pin side)
+	$(call bad_case,opn_port,scan_chain_open,CHECK-FAIL scan chains)
+	$(call bad_case,maradi_opn,scan_chain_partition,CHECK-FAIL scan chains)
 
 # CONTINUOUS INTEGRATION
 # Run with make -j 3: the sign-off groups of both levels need only the
 # sources and run beside the flow.
 .PHONY: ci bench bench-opn_port bench-maradi_opn
-ci: bench ci-flow
+ci: bench ci-flow early check-floorplan xcheck
 
 bench: bench-opn_port bench-maradi_opn
 

@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 32 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # MODE
+# Every scan flop takes SI while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
@@ -14,8 +15,9 @@ set_timing_derate -cell_delay -net_delay -late 1.05
 # PORT ELECTRICALS
 # A views session sets ::timing_model to leave the drivers out, because
 # write_timing_model would count the driver into every arc of the model.
+# The clock port gets the same driver as the others.
 if {![info exists ::timing_model] || !$::timing_model} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 

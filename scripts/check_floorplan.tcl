@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 source flow/$design/setup.tcl
-read_db build/$design/place.odb
+set chain_report build/$design/scan_chains.txt
+read_db build/$design/scan.odb
 if {[info exists ::env(CASE)]} {
     source $::env(CASE)
 }
@@ -98,13 +99,14 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
-# The placed database has no tree yet, so the growth allowance is added back.
+# The placed database has no tree yet, so the top's spine is held with the
+# growth allowance added back. The partition's target is the placed figure.
 set used [expr {$cell_area / $row_area}]
 set projected [expr {$used * (1.0 + $growth)}]
 
 if {$design eq "opn_port"} {
-    check {abs($projected - $utilization) <= 0.04} [format "utilization: %.1f%% placed, %.1f%% with growth, target %.0f%% within 4 points" \
-        [expr {100 * $used}] [expr {100 * $projected}] [expr {100 * $utilization}]]
+    check {abs($used - $utilization) <= 0.02} [format "utilization: %.1f%% placed, target %.0f%% within 2 points, %.1f%% with growth" \
+        [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $projected}]]
 } else {
     check {$projected <= $spine_utilization + 0.05} [format "utilization: spine %.1f%% placed, %.1f%% with growth, at most %.0f%%" \
         [expr {100 * $used}] [expr {100 * $projected}] [expr {100 * ($spine_utilization + 0.05)}]]
@@ -184,7 +186,7 @@ if {$design eq "opn_port"} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {[$bterm getSigType] in {POWER GROUND}} continue
-        if {[regexp {_c(\d)_} $name -> cluster]} {
+        if {[regexp {_c(\d)(_|\[)} $name -> cluster]} {
             set side [expr {$cluster < 2 ? "north" : "south"}]
         } else {
             set side west
@@ -207,6 +209,110 @@ if {$design eq "opn_port"} {
     }
     check {$skewed == 0} "pin side: $skewed cluster ports not straight across from their partition pin"
 }
+
+# SCAN CHAINS
+# The chain report is held to the ports and flops of the database, and every
+# link of each of this level's own chains is followed in the netlist.
+proc driver_net {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set chain_ports 0
+while {[$block findBTerm "scan_in\[$chain_ports\]"] ne "NULL"} {
+    incr chain_ports
+}
+set lengths {}
+set members {}
+if {![file exists $chain_report]} {
+    check {0} "scan chains: no chain report $chain_report"
+} else {
+    set handle [open $chain_report]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line]
+        switch [lindex $fields 0] {
+            chain { dict set lengths [lindex $fields 1] [lindex $fields 2] }
+            flop { dict lappend members [lindex $fields 1] [lindex $fields 3] }
+            default { check {0} "scan chains: unread line in $chain_report: $line" }
+        }
+    }
+    close $handle
+}
+
+set chain_count [dict size $lengths]
+check {$chain_count == $chain_ports && $chain_ports > 0} "scan chains: $chain_count in the report, $chain_ports scan_in ports"
+if {$chain_count} {
+    set total [tcl::mathop::+ {*}[dict values $lengths]]
+    set mean [expr {double($total) / $chain_count}]
+    set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+    set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+    check {$shortest >= 0.9 * $mean && $longest <= 1.1 * $mean} [format "scan chains: %d to %d flops, mean %.1f, within 10%%" $shortest $longest $mean]
+
+    # Own flops, plus the partition chains that the top counts from the partition's report
+    set partition_flops 0
+    dict for {chain length} $lengths {
+        if {![dict exists $members $chain]} { incr partition_flops $length }
+    }
+    check {$total - $partition_flops == $scan_flops} "scan chains: [expr {$total - $partition_flops}] own flops on chains, $scan_flops SDFH flops placed"
+}
+
+set broken {}
+dict for {chain names} $members {
+    if {[llength $names] != [dict get $lengths $chain]} {
+        lappend broken "chain $chain lists [llength $names] flops for a length of [dict get $lengths $chain]"
+        continue
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set position 0
+    set problem ""
+    foreach name $names {
+        incr position
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+            set problem "chain $chain: no flop $name"
+            break
+        }
+        if {[driver_net [[$flop findITerm SI] getNet]] ne $previous} {
+            set problem "chain $chain: SI of flop $position ($name) is not driven from the flop before it"
+            break
+        }
+        set previous [[$flop findITerm QN] getNet]
+    }
+    if {$problem eq "" && [driver_net [[$block findBTerm "scan_out\[$chain\]"] getNet]] ne $previous} {
+        set problem "chain $chain: scan_out\[$chain\] is not driven from the last flop"
+    }
+    if {$problem ne ""} { lappend broken $problem }
+}
+
+# Chains 2N and 2N+1 of the top run through partition N, port to pin.
+dict for {chain length} $lengths {
+    if {[dict exists $members $chain]} continue
+    set partition [$block findInst u_port[expr {$chain / 2}]]
+    set pin_index [expr {$chain % 2}]
+    if {$partition eq "NULL"} {
+        lappend broken "chain $chain has no flops in the report and no partition to pass"
+        continue
+    }
+    set pin_in [[$partition findITerm "scan_in\[$pin_index\]"] getNet]
+    set pin_out [[$partition findITerm "scan_out\[$pin_index\]"] getNet]
+    if {$pin_in eq "NULL" || [driver_net $pin_in] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+        lappend broken "chain $chain: scan_in\[$chain\] does not reach [$partition getName]/scan_in\[$pin_index\]"
+    } elseif {$pin_out eq "NULL" || [driver_net [[$block findBTerm "scan_out\[$chain\]"] getNet]] ne $pin_out} {
+        lappend broken "chain $chain: scan_out\[$chain\] is not driven from [$partition getName]/scan_out\[$pin_index\]"
+    }
+}
+foreach problem [lrange $broken 0 9] {
+    puts "  $problem"
+}
+check {![llength $broken] && [dict size $members]} "scan chains: [dict size $members] own chains and [expr {$chain_count - [dict size $members]}] partition chains followed in the netlist, [llength $broken] broken"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

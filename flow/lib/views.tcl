@@ -4,7 +4,7 @@ source flow/$design/setup.tcl
 source flow/lib/platform.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$design/place.odb
+read_db build/$design/scan.odb
 # The model is written without port drivers and with one corner loaded,
 # because the driver would enter every arc and a second corner would lend
 # its clock-to-output to this one.

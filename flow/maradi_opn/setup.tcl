@@ -29,3 +29,4 @@ set unconstrained_allowed {scan_out*}
 
 # PLACEMENT
 set place_density 0.62
+set case_ports {scan_en test_mode}     ;# held at 0 in func, buffered all the same

@@ -35,3 +35,4 @@ set unconstrained_allowed {}
 # At 58% the placer counts about 64% once pin density is added, so the
 # target density must sit above that.
 set place_density 0.70
+set case_ports {scan_en}               ;# held at 0 in func, buffered all the same

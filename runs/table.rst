@@ -1,0 +1,126 @@
+Runs
+====
+
+Every run below is at SS with ideal clocks and parasitics estimated from placement, on
+``THREADS=8``. WNS is the worst setup slack, positive where timing is met, and hold is the
+worst hold slack before any hold repair. Overflow is the final overflow of global
+placement. No run has been routed yet, so there is no DRC count. The area is the design area
+after placement, which at the top includes the four partitions and the eight SRAMs, and the
+top's utilization is that of its spine rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - link_depth
+     - ``opn_port``
+     - synthesis at five depths
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - none
+   * - verification-1
+     - both
+     - bench, coverage and mutants
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - none
+   * - place-port-1
+     - ``opn_port``
+     - placement
+     - +109.4
+     - 0
+     - -6.72
+     - not kept
+     - not routed
+     - 3,796
+     - 51%
+   * - place-port-2
+     - ``opn_port``
+     - placement
+     - +116.8
+     - 0
+     - -6.68
+     - 0.0986
+     - not routed
+     - 3,783
+     - 58%
+   * - place-top-1
+     - ``maradi_opn``
+     - placement
+     - +68.5
+     - 0
+     - -8.36
+     - 0.0989
+     - not routed
+     - 36,058
+     - 50.4%
+   * - place-port-3
+     - ``opn_port``
+     - global placement, placement failed (EST-0104)
+     - +110.6 after global placement
+     - 0
+     - not timed
+     - 0.1000
+     - not routed
+     - none
+     - none
+   * - place-port-4
+     - ``opn_port``
+     - placement
+     - +109.0
+     - 0
+     - -6.73
+     - 0.1000
+     - not routed
+     - 3,783
+     - 58%
+   * - place-top-2
+     - ``maradi_opn``
+     - stopped in global placement
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+     - none
+   * - place-port-5
+     - ``opn_port``
+     - placement, scan, views
+     - +109.0
+     - 0
+     - -6.73
+     - 0.1000
+     - not routed
+     - 3,783
+     - 58%
+   * - place-top-3
+     - ``maradi_opn``
+     - placement, scan
+     - +55.9
+     - 0
+     - -8.42
+     - 0.0996
+     - not routed
+     - 36,083
+     - 50.6%
+
+Each run that decided something has a record of its own, named after the run. place-top-2
+has none, since it was stopped before any figure came out.
