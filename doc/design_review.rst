@@ -66,13 +66,17 @@ checks by their name in the sign-off report.
      - The top's 7,800 flip-flops and eight SRAMs in a 30 um spine came to 74% before the tree
        and repair.
      - high
-     - A spine of about 40 um in an outline of about 258 x 129 um.
+     - The spine is sized from the top's synthesized cells at 60% with 15% growth for the
+       tree and repair. It came to 52.7 um in an outline of 303.0 x 151.7 um, and place-top-3
+       placed it at 50.6%.
      - The top's placement and the floorplan check on its utilization.
    * - DR-8
      - Sizing the partition from the synthesized area left out the scan swap and repair, giving
        about 64% after placement.
      - medium
-     - The outline is sized from the synthesized area, plus 0.073 um2 per flip-flop, plus 15%.
+     - The outline is sized from the synthesized area, with the SDFH swap already in the
+       netlist, for 58% after placement. Placement removes about as many buffers as it adds, so
+       its allowance is 0.5%, and place-port-5 came to 58%.
      - The floorplan check on the placed partition, in CI.
    * - DR-9
      - Two top chains of about 4,000 flip-flops each, twice the partitions' chains.

@@ -375,3 +375,68 @@ synchronous crossing, and answers SLVERR to core registers while it is asserted.
 Commands from the register block into the core domain (snapshot, error clear) are toggles
 that the core domain turns into one-cycle pulses, since a ``cfg_clk`` level lasts two
 ``core_clk`` cycles.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The four partitions sit in the corners of a 2:1 die with
+their cluster edges outward, and the spine between the north and south pairs holds every
+top unit. Links run across the spine between facing partitions, so the row links (0-1, 2-3)
+meet at the inner corners and cross the 6 um channel between the west and east partitions,
+and the column and diagonal links cross the spine.
+
+======================== ========================= ========================================
+object                   place                     reason
+======================== ========================= ========================================
+partition 0              northwest, as drawn       cluster edge north, spine edge south
+partition 1              northeast, mirrored (MY)  its row links meet partition 0's at the
+                                                   inner corner
+partition 2              southwest, mirrored (MX)  cluster edge south
+partition 3              southeast, turned (R180)
+landing buffer N banks   in the spine below or     each SRAM's pin edge faces partition N's
+                         above partition N, under  landing pins for its bank, with the tag
+                         that bank's landing pins  arrays between them
+top's own logic          spine rows only           the partitions and channels hold wires
+cluster ports            outer edges, facing the   the cluster pin order per cluster
+                         partition pins
+clock, reset, test, AXI  west edge, clocks         the trunk starts at the southwest pin
+                         nearest the southwest
+======================== ========================= ========================================
+
+The partition's pins follow from this. Its north edge carries the cluster lanes and credits
+in the cluster pin order. Its south edge, toward the spine, carries the link bundles by
+relation (row first, at the inner corner, then diagonal and column), the two landing banks'
+groups above their SRAMs, and the clock pin at the middle, straight across from the
+partition's gate.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The partition's core is 168 rows high (45.36 um), and its width is sized from the
+synthesized cell area (with the SDFH swap already in it) for 58% after placement. Placement
+adds taps and repair buffers but removes more synthesis buffers, so the allowance at that
+stage is 0.5%. The row count sets the partition's aspect, and with it the spine, since two
+partitions and the spine share the top's height. With 172 rows or more the spine can no
+longer hold the top's cells at 60% with 15% growth for the tree and repair.
+
+================================ ================== =====================================
+figure                           value              run
+================================ ================== =====================================
+partition die                    146.502 x 47.520   place-port-5
+partition cell area, synthesized 3,778 um2          place-port-5
+partition utilization, placed    58%                place-port-5
+top die                          303.048 x 151.740  place-top-3
+spine height                     52.70 um           place-top-3
+spine area, and needed           15,532 and 14,479  place-top-3
+                                 um2
+spine utilization, placed        50.6%              place-top-3
+edge gap, channel                2 um, 6 um
+================================ ================== =====================================
+
+Supplies
+~~~~~~~~
+
+The partition draws its rails on M1 and M2 and its supply pins as M5 stripes, and nothing
+of its own goes above M5. The top keeps M6 and M7 over the partitions for its straps and the
+register-file write wires. Its M6 and M7 straps cover the whole die, join the partitions' M5
+pins, and cross the SRAMs' M4 pins, which run north to south once the SRAMs are turned.
