@@ -10,26 +10,33 @@ The design has two levels: `opn_port`, one hardened partition placed four times,
 `maradi_opn` with twelve link stages, four landing buffers (eight `fakeregfile_64x64` SRAMs),
 the clock root with eight regional gates, and an AXI4-Lite register block on `cfg_clk`.
 
-No layout exists yet, so there is no layout picture.
+![The top placed: four partitions in the corners, the spine with eight SRAMs between them](runs/images/place-top-3.png)
 
 ## Targets
 
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
-requirements' targets. Nothing is signed off yet. Every open item is listed in
-`signoff/pending`.
+requirements' targets. **Nothing is signed off yet.** Both levels are placed, and the
+partition has been routed to GDS and through one full sign-off run, whose misses are
+listed in `runs/backend-port-1.rst`. The top has no clock tree or routing yet. Every run
+named below has a record in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| copies per cycle, balanced workload | 8.0 at least | not yet measured | |
-| copy-to-wakeup latency, idle receiver | 8 cycles at most | not yet measured | |
-| copies per cycle on one link | 1.0 at least | not yet measured | |
-| setup and hold, SS and FF, both modes | no negative slack | not yet run | |
-| `core_clk` insertion delay | 600 ps at most | not yet run | |
-| skew across the block | 100 ps at most | not yet run | |
+| copies per cycle, balanced workload | 8.0 at least | 8.0 | verification-1 |
+| copy-to-wakeup latency, idle receiver | 8 cycles at most | 6 | verification-1 |
+| copies per cycle on one link | 1.0 at least | 1.0 | verification-1 |
+| line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
+| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +109.0 ps, top +55.9 ps | place-port-5, place-top-3 |
+| setup and hold, SS and FF, both modes | no negative slack | partition: setup +101.5 ps at SS, hold +7.1 ps at FF; top not run | backend-port-1 |
+| `core_clk` insertion delay | 600 ps at most | partition alone 178.2 ps mean at SS; top not run | backend-port-1 |
+| skew across the block | 100 ps at most | partition alone 11.3 ps at SS; top not run | backend-port-1 |
 | flip-flops behind the regional gates | 80% at least | not yet run | |
-| SLVT share | 35% of cells at most | not yet run | |
-| static IR drop, per level | 1% per rail | not yet run | |
-| partition utilization | 58% | not yet run | |
+| SLVT share | 35% of cells at most | no SLVT logic cell (barred so far) | place-port-5, place-top-3 |
+| static IR drop, per level | 1% per rail | partition 0.21%; top not run | backend-port-1 |
+| partition utilization | 58% | 58% placed, 59.4% after the tree | place-port-5, backend-port-1 |
+| channels between partitions | 12 um at most | 6 um | place-top-3 |
+| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585 | place-top-3 |
 
 ## Layout of the repository
 
@@ -54,4 +61,13 @@ models.
 
 ## Tests
 
-The test command is `make ci`. It runs `signoff run --only lock,design,bench` on both levels.
+The test command is `make -j 3 ci` (about 21 minutes on 15 cores). It runs, for both levels,
+`signoff run --only lock,design,bench,coverage,mutants`; the flow through placement and scan
+stitching of both levels, which stops on an unconstrained endpoint, an SDC object that
+matches nothing, an illegal macro or an unconnected supply; `signoff run --early` on both
+placed databases; the floorplan and scan check (`make check-floorplan`) with its bad cases;
+and the four-state reset simulation in Icarus (`make xcheck`) with its bad case.
+
+Outside CI, `make model` runs the protocol models and `make scan-shift` simulates shift
+through every chain. The top's shift simulation does not finish within its time-out yet, so
+only the partition's chains are shown to shift.
