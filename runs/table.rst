@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run below is at SS with ideal clocks and parasitics estimated from placement, on
-``THREADS=8``. WNS is the worst setup slack, positive where timing is met, and hold is the
-worst hold slack before any hold repair. Overflow is the final overflow of global
-placement. No run has been routed yet, so there is no DRC count. The area is the design area
-after placement, which at the top includes the four partitions and the eight SRAMs, and the
-top's utilization is that of its spine rows.
+Placement runs are at SS with ideal clocks and parasitics estimated from placement, on
+``THREADS=8``, and their hold is the worst hold slack before any hold repair. Clock-tree and
+back-end runs have propagated clocks, SS and FF loaded together, and hold after repair, on
+the thread count that their record gives. WNS is the worst setup slack at SS, positive where
+timing is met. Overflow is the final overflow of global placement, or of global routing
+where the run routed. The area is the design area, which at the top includes the four
+partitions and the eight SRAMs, and the top's utilization is that of its spine rows.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +122,16 @@ top's utilization is that of its spine rows.
      - not routed
      - 36,083
      - 50.6%
+   * - trunk-1
+     - ``maradi_opn``
+     - clock tree (on partition views written by hand from its tree)
+     - +33.6
+     - 0
+     - +7.3 at FF
+     - none
+     - not routed
+     - 36,319
+     - 80.7% of the spine rows
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

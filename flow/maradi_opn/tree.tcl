@@ -1,0 +1,33 @@
+# TRUNK
+# A trunk buffer drives at most trunk_step of M5. The trunk's delay follows
+# its length (about 0.8 ps/um at SS with 60 um or 100 um steps), so the
+# longer step only saves buffers. A partition gate drives its clock pin
+# directly.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 100.0                ;# um
+set gate_offset 1.5                 ;# um, gate to the spine edge or the H end
+set register_offset 2.0             ;# um, enable register to its gate
+
+# BALANCE
+# Every region is brought up to one arrival at SS by a chain of delay
+# buffers at its own root. The partitions count with the insertion delay
+# that their views give.
+set target_insertion 480.0          ;# ps at SS
+set insertion_cap 600.0             ;# ps
+set delay_buffer BUFx2_ASAP7_75t_L   ;# LVT like the tree, so that it tracks the tree from SS to FF
+set balance_tolerance 10.0          ;# ps
+
+# LEAF TREES
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_root_buffer BUFx12_ASAP7_75t_L
+set tree_cluster_size 20
+set tree_cluster_diameter 20        ;# um
+
+# HOLD
+set hold_margin 10
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
