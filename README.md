@@ -17,7 +17,7 @@ the clock root with eight regional gates, and an AXI4-Lite register block on `cf
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
 requirements' targets. **Nothing is signed off yet.** Both levels are placed, and the
 partition has been routed to GDS and through one full sign-off run, whose misses are
-listed in `runs/backend-port-1.rst`. The top has no clock tree or routing yet. Every run
+listed in `runs/backend-port-1.rst`. The top has a clock tree, built on partition views written by hand from the partition's own tree, and no routing yet. Every run
 named below has a record in `runs/`.
 
 | target | limit | measured | run |
@@ -29,9 +29,9 @@ named below has a record in `runs/`.
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
 | placed setup slack at SS, ideal clocks | -54 ps at worst | partition +109.0 ps, top +55.9 ps | place-port-5, place-top-3 |
 | setup and hold, SS and FF, both modes | no negative slack | partition: setup +101.5 ps at SS, hold +7.1 ps at FF; top not run | backend-port-1 |
-| `core_clk` insertion delay | 600 ps at most | partition alone 178.2 ps mean at SS; top not run | backend-port-1 |
-| skew across the block | 100 ps at most | partition alone 11.3 ps at SS; top not run | backend-port-1 |
-| flip-flops behind the regional gates | 80% at least | not yet run | |
+| `core_clk` insertion delay | 600 ps at most | 476.8 ps mean and 510.1 ps latest at SS, before routing; partition alone 178.2 ps | trunk-1, backend-port-1 |
+| skew across the block | 100 ps at most | 50.3 ps at SS, 26.2 ps at FF, before routing | trunk-1 |
+| flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,647), counted from the region table; no script yet | trunk-1, backend-port-1 |
 | SLVT share | 35% of cells at most | no SLVT logic cell (barred so far) | place-port-5, place-top-3 |
 | static IR drop, per level | 1% per rail | partition 0.21%; top not run | backend-port-1 |
 | partition utilization | 58% | 58% placed, 59.4% after the tree | place-port-5, backend-port-1 |
