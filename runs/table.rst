@@ -132,6 +132,26 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - not routed
      - 36,319
      - 80.7% of the spine rows
+   * - backend-port-1
+     - ``opn_port``
+     - GDS and full sign-off (on the partition before place-port-5)
+     - +101.5
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0
+     - 3,864
+     - 59.4%
+   * - backend-port-2
+     - ``opn_port``
+     - GDS and full sign-off
+     - +28.2
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 3,890
+     - 59.4%
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

@@ -1,0 +1,82 @@
+# BACK END
+# Clock tree, routing and the final views, each stage on the database of the
+# one before. Every stage loads SS and FF together. The recipes use the
+# Makefile's OPENROAD, stamp and sdc_clean, which are expanded when they run.
+BACKEND_LIB := flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/stage_report.tcl flow/lib/repair.tcl \
+	scripts/clock_report.tcl
+BACKEND_SETTINGS = flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl flow/$*/tree.tcl constraints/$*.func.sdc
+
+.PHONY: cts-port route-port final-port clock-report-port signoff-port
+cts-port: build/opn_port/cts.odb
+route-port: build/opn_port/route.odb
+final-port: build/opn_port/final/opn_port.gds
+clock-report-port: build/opn_port/final/core_clk.clock.rpt
+
+# CLOCK TREE
+build/%/cts.sha: FORCE
+	$(call stamp,$(BACKEND_LIB) flow/lib/cts.tcl $(BACKEND_SETTINGS))
+
+build/%/cts.odb: build/%/scan.odb build/%/cts.sha
+	DESIGN=$* INPUT_DB=$< $(OPENROAD) -log build/$*/cts.log flow/lib/cts.tcl > /dev/null
+	$(call sdc_clean,build/$*/cts.log)
+	@grep -E '^cts (SS|FF|cells)|^clock report' build/$*/cts.log
+
+# ROUTING
+build/%/route.sha: FORCE
+	$(call stamp,$(BACKEND_LIB) flow/lib/route.tcl $(BACKEND_SETTINGS))
+
+build/%/route.odb: build/%/cts.odb build/%/route.sha
+	DESIGN=$* $(OPENROAD) -log build/$*/route.log flow/lib/route.tcl > /dev/null
+	$(call sdc_clean,build/$*/route.log)
+	@grep -E '^route (SS|FF|cells|violations|antenna)' build/$*/route.log
+
+# FILL, VIEWS AND GDS
+# The final files carry the design's name twice, which a pattern rule can't
+# express, so the rules are made for each design.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_VTS := R L SL
+
+build/%/final.sha: FORCE
+	$(call stamp,$(BACKEND_LIB) flow/lib/final.tcl $(BACKEND_SETTINGS))
+
+define final_rules
+build/$(1)/final/$(1).odb: build/$(1)/route.odb build/$(1)/final.sha
+	DESIGN=$(1) $$(OPENROAD) -log build/$(1)/final.log flow/lib/final.tcl > /dev/null
+	$$(call sdc_clean,build/$(1)/final.log)
+	@grep -E '^final (SS|FF|cells)' build/$(1)/final.log
+
+# KLayout reads the LEF files by paths relative to the DEF, so the platform's
+# layer setup is rewritten next to the DEF. A LEF that is not found costs
+# the vias with only a warning, so any warning fails the stream, except the
+# DEF's 1 nm unit against the 0.25 nm of the GDS.
+build/$(1)/final/klayout.lyt: build/$(1)/final/$(1).odb
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7_DIR)/KLayout/asap7.lyt --output $$@ \
+		--lef-files $$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $$(foreach vt,$$(CELL_VTS),$$(ASAP7_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
+		--reference-dir $$(@D)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb build/$(1)/final/klayout.lyt
+	klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def -rd tech_file=$$(@D)/klayout.lyt -rd layer_map= -rd seal_file= \
+		-rd in_files="$$(foreach vt,$$(CELL_VTS),$$(ASAP7_DIR)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds)" -rd out_file=$$@ \
+		-r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/stream.log 2>&1 || { tail -20 build/$(1)/stream.log; rm -f $$@; exit 1; }
+	@if grep -i -E 'error|warning' build/$(1)/stream.log | grep -v 'DEF UNITS does not match reader DBU'; then \
+		echo "FLOW-FAIL stream of $$@ has errors or warnings"; rm -f $$@; exit 1; fi
+
+# CLOCK REPORT
+build/$(1)/final/core_clk.clock.rpt: build/$(1)/final/$(1).odb scripts/clock_report.tcl
+	DESIGN=$(1) $$(OPENROAD) -log build/$(1)/clock_report.log scripts/clock_report.tcl > /dev/null
+	@cat $$@
+
+# LAYOUT PICTURE
+build/$(1)/final/$(1).png: build/$(1)/final/$(1).odb flow/lib/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) IMAGE=$$@ openroad -no_init -no_splash -threads $$(THREADS) -gui -exit flow/lib/layout_image.tcl \
+		< /dev/null > build/$(1)/image.log 2>&1
+	@test -s $$@
+endef
+
+$(eval $(call final_rules,opn_port))
+
+# SIGN-OFF
+# Every check in both modes. A run empties its folder first.
+signoff-port: build/opn_port/final/opn_port.gds
+	signoff run signoff/opn_port.toml -j 6 --out $(SIGNOFF_OUT)/opn_port.full
+
