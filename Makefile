@@ -157,7 +157,7 @@ check-floorplan: build/opn_port/scan.odb build/maradi_opn/scan.odb
 # Run with make -j 3: the sign-off groups of both levels need only the
 # sources and run beside the flow.
 .PHONY: ci bench bench-opn_port bench-maradi_opn
-ci: bench ci-flow early check-floorplan xcheck
+ci: bench ci-flow early check-floorplan xcheck scan-shift
 
 bench: bench-opn_port bench-maradi_opn
 
@@ -165,18 +165,32 @@ bench-opn_port bench-maradi_opn: bench-%:
 	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*.ci
 
 # SCAN SHIFT
-# Runs on the netlists stitched by flow/lib/scan_chains.tcl. The bad case
-# leaves one SI of partition chain 0 open, and must fail on that chain alone.
+# Runs on the netlists stitched by flow/lib/scan_chains.tcl, in Verilator.
+# Each bad case leaves one SI open in the first chain stitched at its level
+# and must fail on that chain alone. The top links the partition library of
+# the partition's run. The runs go one at a time, each with SHIFT_JOBS
+# compile jobs, because the top waits for the partition's library anyway.
 SCAN_ROOT ?= build
-.PHONY: scan-shift
-scan-shift:
-	BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh opn_port
-	BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh maradi_opn
-	if BUILD_ROOT=$(SCAN_ROOT) scripts/scan_shift.sh --bad opn_port > $(SCAN_ROOT)/opn_port/scan_shift_bad.log 2>&1; then \
-		echo "SCAN-FAIL scan_shift passed the bad case"; exit 1; fi
-	grep 'SCAN-FAIL chain 0:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
-	grep -q 'SCAN-PASS chain 1:' $(SCAN_ROOT)/opn_port/scan_shift_bad.log
-	@echo "scan_shift: bad case failed as expected"
+SHIFT_JOBS ?= 4
+shift_bad_chain_opn_port := 0
+shift_bad_chain_maradi_opn := 8
+shift_bad_summary_opn_port := 1 passed, 1 failed
+shift_bad_summary_maradi_opn := 11 passed, 1 failed
+.PHONY: scan-shift scan-shift-opn_port scan-shift-maradi_opn scan-shift-bad-opn_port scan-shift-bad-maradi_opn
+.NOTPARALLEL: scan-shift
+scan-shift: scan-shift-maradi_opn scan-shift-bad-opn_port scan-shift-bad-maradi_opn
+
+scan-shift-opn_port scan-shift-maradi_opn: scan-shift-%:
+	BUILD_ROOT=$(SCAN_ROOT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh $*
+
+scan-shift-maradi_opn: scan-shift-opn_port
+
+scan-shift-bad-opn_port scan-shift-bad-maradi_opn: scan-shift-bad-%: scan-shift-%
+	if BUILD_ROOT=$(SCAN_ROOT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh --bad $* > $(SCAN_ROOT)/$*/scan_shift_bad.log 2>&1; then \
+		echo "SCAN-FAIL scan_shift passed the bad case of $*"; exit 1; fi
+	grep 'SCAN-FAIL chain $(shift_bad_chain_$*):' $(SCAN_ROOT)/$*/scan_shift_bad.log
+	grep -qx 'scan shift: $(shift_bad_summary_$*)' $(SCAN_ROOT)/$*/scan_shift_bad.log
+	@echo "scan_shift: bad case of $* failed as expected"
 
 # FOUR-STATE RESET CHECK
 # The bad case keeps one landing-buffer register unknown through the reset, and

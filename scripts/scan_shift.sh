@@ -8,11 +8,17 @@ if [[ ${1:-} == --bad ]]; then
     shift
 fi
 design=${1:?usage: scripts/scan_shift.sh [--bad] opn_port|maradi_opn}
+if [[ $design != opn_port && $design != maradi_opn ]]; then
+    echo "SCAN-FAIL unknown level $design"
+    exit 1
+fi
 build_root=${BUILD_ROOT:-build}
+jobs=${SHIFT_JOBS:-4}
 report=$build_root/$design/scan_chains.txt
-cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 work=$build_root/$design/shift
 ((bad)) && work=${work}_bad
+rm -rf "$work"
 mkdir -p "$work"
 
 fail() {
@@ -21,8 +27,8 @@ fail() {
 }
 
 # NETLISTS
-# The kit has models for its R cells only. The L and SL cells have the same
-# functions, so the copies under build/ are mapped to the R names.
+# The models are read from the R libraries only. The L and SL cells have the
+# same functions, so the copies under build/ are mapped to the R names.
 levels=(opn_port)
 [[ $design == maradi_opn ]] && levels+=(maradi_opn)
 netlists=()
@@ -52,6 +58,52 @@ if ((bad)); then
     mv "$work/$design.cut.v" "$work/$design.v"
 fi
 
+# CELL MODELS
+# Yosys writes every flop of the kit as an always block with nonblocking
+# assignments, so each flop samples before any flop changes, however many
+# buffers or gates sit on its clock. The clock gates have no function in the
+# Liberty and take their models from tests/scan.
+start=$SECONDS
+yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func \
+    $liberty/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
+    $liberty/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+    $liberty/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
+    $liberty/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz \
+    $liberty/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+    opt -purge; write_verilog -noattr $work/cells.v" || fail "yosys could not write the cell models"
+models=("$work/cells.v" tests/scan/clock_gate_cells.v "$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v")
+
+# PARTITION LIBRARY
+# opn_port is verilated once into a library, which the partition's own run
+# builds and the top's runs reuse. The hash of its inputs keeps the top from
+# linking a library of another netlist. Functional inputs are left open on
+# purpose, hence no PINMISSING, and every other warning stops the build.
+# Optimizing the generated C++ cost more time than the shift saves.
+flags=(-j "$jobs" -fno-dfg -Wno-PINMISSING -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+inputs_hash=$({ cat "$work/opn_port.v" "${models[@]}"; echo "${flags[*]}"; verilator --version; } | sha256sum)
+if [[ $design == opn_port ]]; then
+    library=$work/library
+    timeout 1200 verilator --cc --build --timing "${flags[@]}" --lib-create opn_port --top-module opn_port \
+        -Mdir "$library" "$work/opn_port.v" "${models[@]}" > "$work/library.log" 2>&1 \
+        || { grep -E '%(Error|Warning)' "$work/library.log" | head -20; fail "verilator could not build the opn_port library, see $work/library.log"; }
+    echo "$inputs_hash" > "$library/inputs.sha"
+else
+    library=$build_root/opn_port/shift/library
+    [[ -f $library/inputs.sha ]] || fail "no partition library in $library, run scripts/scan_shift.sh opn_port first"
+    [[ $(cat "$library/inputs.sha") == "$inputs_hash" ]] || fail "the library in $library was built from other inputs"
+fi
+
+# BENCH
+sources=(tests/scan/scan_shift_tb.sv "$library/opn_port.sv" "$(realpath "$library/libopn_port.a")")
+defines=()
+if [[ $design == maradi_opn ]]; then
+    sources+=(models/fakeregfile_64x64.sv "$work/maradi_opn.v" "${models[@]}")
+    defines+=(-DTOP)
+fi
+timeout 1200 verilator --binary "${flags[@]}" --top-module scan_shift_tb "${defines[@]}" -Mdir "$work/obj" "${sources[@]}" \
+    > "$work/build.log" 2>&1 || { grep -E '%(Error|Warning)' "$work/build.log" | head -20; fail "verilator could not build the bench of $design, see $work/build.log"; }
+built=$((SECONDS - start))
+
 # LENGTHS
 plusargs=()
 while read -r keyword chain length rest; do
@@ -59,17 +111,11 @@ while read -r keyword chain length rest; do
 done < "$report"
 
 # SIMULATION
-defines=()
-[[ $design == maradi_opn ]] && defines+=(-DTOP)
-iverilog -g2012 -s scan_shift_tb "${defines[@]}" -o "$work/shift.vvp" \
-    tests/scan/scan_shift_tb.sv models/fakeregfile_64x64.sv "${netlists[@]}" \
-    "$cell_models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
-    "$cell_models"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cell_models"/empty.v \
-    > "$work/compile.log" 2>&1 || { grep -i error "$work/compile.log" | head -20; fail "iverilog could not compile $design"; }
-
+start=$SECONDS
 status=0
-timeout 1200 vvp -n "$work/shift.vvp" "${plusargs[@]}" > "$work/shift.log" 2>&1 || status=$?
-grep -E '^(SCAN-|scan shift:|bad case)' "$work/shift.log" || true
+timeout 300 "$work/obj/Vscan_shift_tb" "${plusargs[@]}" > "$work/shift.log" 2>&1 || status=$?
+grep -E '^(SCAN-|scan shift:)' "$work/shift.log" || true
+echo "scan shift: $design built in $built s, simulated in $((SECONDS - start)) s"
 ((status == 124)) && fail "simulation of $design timed out"
 grep -qE '^scan shift: [0-9]+ passed, 0 failed$' "$work/shift.log" || fail "shift of $design, see $work/shift.log"
-((status == 0)) || fail "vvp exited with $status, see $work/shift.log"
+((status == 0)) || fail "simulation exited with $status, see $work/shift.log"

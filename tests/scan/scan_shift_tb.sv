@@ -20,9 +20,7 @@ module scan_shift_tb;
 
   // DESIGN
   // Functional inputs are left open. With SE high the SDFHx1 ignores D, so
-  // their X values stay off the chains. The kit's models have no clock-to-Q
-  // delay, so the bench takes netlists stitched before the clock tree. Behind
-  // a buffered tree a flop can sample its neighbour's new value at the same edge.
+  // their values stay off the chains.
 `ifdef TOP
   maradi_opn dut (
     .core_clk   (1'b0),
@@ -85,7 +83,7 @@ module scan_shift_tb;
     // PATTERN
     seed = 32'h5ca7_0001;
     for (int c = 0; c < CHAINS; c++) begin
-      for (int n = 0; n < cycles; n++) pattern[c][n] = $random(seed) & 1;
+      for (int n = 0; n < cycles; n++) pattern[c][n] = 1'($random(seed));
     end
 
     // SHIFT
@@ -138,7 +136,7 @@ module scan_shift_tb;
     end
 
     $display("scan shift: %0d passed, %0d failed", passed, failed);
-    if (failed) $fatal(1, "scan shift failed");
+    if (failed > 0) $fatal(1, "scan shift failed");
     $finish;
   end
 

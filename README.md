@@ -28,13 +28,13 @@ named below has a record in `runs/`.
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
 | placed setup slack at SS, ideal clocks | -54 ps at worst | partition +109.0 ps, top +55.9 ps | place-port-5, place-top-3 |
-| setup and hold, SS and FF, both modes | no negative slack | partition: setup +101.5 ps at SS, hold +7.1 ps at FF; top not run | backend-port-1 |
+| setup and hold, SS and FF, both modes | no negative slack | partition signed off: setup +28.2 ps at SS, hold +8.2 ps at FF; top before routing: +33.6 ps and +7.3 ps | backend-port-2, trunk-1 |
 | `core_clk` insertion delay | 600 ps at most | 476.8 ps mean and 510.1 ps latest at SS, before routing; partition alone 178.2 ps | trunk-1, backend-port-1 |
 | skew across the block | 100 ps at most | 50.3 ps at SS, 26.2 ps at FF, before routing | trunk-1 |
 | flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,647), counted from the region table; no script yet | trunk-1, backend-port-1 |
 | SLVT share | 35% of cells at most | no SLVT logic cell (barred so far) | place-port-5, place-top-3 |
-| static IR drop, per level | 1% per rail | partition 0.21%; top not run | backend-port-1 |
-| partition utilization | 58% | 58% placed, 59.4% after the tree | place-port-5, backend-port-1 |
+| static IR drop, per level | 1% per rail | partition 0.25%; top not run | backend-port-2 |
+| partition utilization | 58% | 58% placed, 59.4% routed | place-port-5, backend-port-2 |
 | channels between partitions | 12 um at most | 6 um | place-top-3 |
 | scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585 | place-top-3 |
 
@@ -61,13 +61,16 @@ models.
 
 ## Tests
 
-The test command is `make -j 3 ci` (about 21 minutes on 15 cores). It runs, for both levels,
+The test command is `make -j 3 ci`. It runs, for both levels,
 `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement and scan
 stitching of both levels, which stops on an unconstrained endpoint, an SDC object that
 matches nothing, an illegal macro or an unconnected supply; `signoff run --early` on both
 placed databases; the floorplan and scan check (`make check-floorplan`) with its bad cases;
-and the four-state reset simulation in Icarus (`make xcheck`) with its bad case.
+the four-state reset simulation in Icarus (`make xcheck`) with its bad case; and the scan
+shift simulation through all fourteen chains of both levels in Verilator
+(`make scan-shift`), with a broken chain at each level that must fail alone.
 
-Outside CI, `make model` runs the protocol models and `make scan-shift` simulates shift
-through every chain. The top's shift simulation does not finish within its time-out yet, so
-only the partition's chains are shown to shift.
+Outside CI, `make model` runs the protocol models, and the back end of the partition runs
+by `make signoff-port` (clock tree, routing, fill, GDS and the full sign-off, about 75
+minutes on 6 threads). The top's clock stage is `make cts-top`. It needs partition views
+written from the partition's own tree, which the flow does not write yet.
