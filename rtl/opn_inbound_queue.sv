@@ -86,8 +86,14 @@ module opn_inbound_queue
   end
 
   // ASSERTIONS
+  // Judged only after a reset has been seen, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!write_valid || !body_full);
       assert (!read || head_valid);
       assert (head_valid || body_empty);

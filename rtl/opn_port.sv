@@ -370,8 +370,14 @@ module opn_port
     end
   end
 
+  // Judged only after a reset has been seen, because the state before it is arbitrary.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_stage) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_stage && reset_seen) begin
       assert (link_over == '0);
       assert (link_under == '0);
       assert (bank_over == '0);

@@ -196,6 +196,24 @@ The remaining margin on hold at FF (+8.2 ps) is below the 10 ps that the hold ma
 at, and the top may see up to 6 ps less. The margin on setup at SS (+28.2 ps) is on the
 ``copy_valid`` paths described above.
 
+Recorded sign-off
+-----------------
+
+The same database was signed off again with its figures recorded, as
+``signoff run signoff/opn_port.toml -j 6 --record --out build/signoff/lead.port.full``
+(16 min). It ended::
+
+    PASS  gatesim      24 of 24 items passed, 748 s
+    PASS  ir           2 of 2 items passed, 815 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS opn_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of be.port2: setup +28.2 ps at SS, hold +8.2 ps at FF, 14.41 mW, and
+25,110 cells from synthesis. While it ran, the partition's assertions were changed to be
+judged only after a reset has been seen (the top's gate-level runs start from random state,
+and an assertion fired before the reset had acted). The change is to assertions only, which
+synthesis and sign-off's mutants leave out, and the partition's bench passed on it.
+
 Problems met on the way
 -----------------------
 
