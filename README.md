@@ -15,10 +15,12 @@ the clock root with eight regional gates, and an AXI4-Lite register block on `cf
 ## Targets
 
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
-requirements' targets. **Nothing is signed off yet.** Both levels are placed, and the
-partition has been routed to GDS and through one full sign-off run, whose misses are
-listed in `runs/backend-port-1.rst`. The top has a clock tree, built on partition views written by hand from the partition's own tree, and no routing yet. Every run
-named below has a record in `runs/`.
+requirements' targets. **The design is not signed off.** The partition `opn_port` is
+routed to GDS and gave SIGNOFF PASS in every check and both modes, with its figures in
+`runs/signoff.csv` (backend-port-2). The top `maradi_opn` is placed and has a clock tree,
+built on partition views written by hand from the partition's own tree, and no routing yet.
+Its open checks are listed in `signoff/pending`. Every run named below has a
+record in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,7 +30,7 @@ named below has a record in `runs/`.
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
 | placed setup slack at SS, ideal clocks | -54 ps at worst | partition +109.0 ps, top +55.9 ps | place-port-5, place-top-3 |
-| setup and hold, SS and FF, both modes | no negative slack | partition signed off: setup +28.2 ps at SS, hold +8.2 ps at FF; top before routing: +33.6 ps and +7.3 ps | backend-port-2, trunk-1 |
+| setup and hold, SS and FF, both modes | no negative slack | partition: setup +28.2 ps at SS, hold +8.2 ps at FF, signed off; top before routing: +33.6 ps and +7.3 ps | backend-port-2, trunk-1 |
 | `core_clk` insertion delay | 600 ps at most | 476.8 ps mean and 510.1 ps latest at SS, before routing; partition alone 178.2 ps | trunk-1, backend-port-1 |
 | skew across the block | 100 ps at most | 50.3 ps at SS, 26.2 ps at FF, before routing | trunk-1 |
 | flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,647), counted from the region table; no script yet | trunk-1, backend-port-1 |
