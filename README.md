@@ -51,6 +51,8 @@ record in `runs/`.
 | `protocol/` | Murphi models of the credit and gating protocol (`make model`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library and each block's setup, floorplan, clock and ECO scripts |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, clock and gate-enable reports |
+| `tests/` | the four-state reset bench, the scan shift bench and the checks' bad cases |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
 
