@@ -180,7 +180,7 @@ shift_bad_summary_maradi_opn := 11 passed, 1 failed
 .NOTPARALLEL: scan-shift
 scan-shift: scan-shift-maradi_opn scan-shift-bad-opn_port scan-shift-bad-maradi_opn
 
-scan-shift-opn_port scan-shift-maradi_opn: scan-shift-%:
+scan-shift-opn_port scan-shift-maradi_opn: scan-shift-%: build/%/scan.v build/%/scan_chains.txt
 	BUILD_ROOT=$(SCAN_ROOT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh $*
 
 scan-shift-maradi_opn: scan-shift-opn_port
