@@ -393,9 +393,9 @@ partition 1              northeast, mirrored (MY)  its row links meet partition 
                                                    inner corner
 partition 2              southwest, mirrored (MX)  cluster edge south
 partition 3              southeast, turned (R180)
-landing buffer N banks   in the spine below or     each SRAM's pin edge faces partition N's
-                         above partition N, under  landing pins for its bank, with the tag
-                         that bank's landing pins  arrays between them
+landing buffer N banks   on the spine's centre     each SRAM stands upright, so that M4
+                         line under partition N's  wires run straight into its pins, beside
+                         landing pins for the bank the other partition's SRAM of that bank
 top's own logic          spine rows only           the partitions and channels hold wires
 cluster ports            outer edges, facing the   the cluster pin order per cluster
                          partition pins
@@ -409,17 +409,16 @@ relation (row first, at the inner corner, then diagonal and column), the two lan
 groups above their SRAMs, and the clock pin at the middle, straight across from the
 partition's gate.
 
-Turned, an SRAM has its signal pins in one row along its pin edge, 96 nm apart, as short M4
-stubs. Each SRAM is moved by less than one M5 track so that its pins sit on the tracks,
-since the south SRAMs' pins had fallen between tracks and detailed routing stopped on pins
-that it could not reach. Even on the tracks, the turned SRAMs do not route: each pin can only
-be reached by a via from M5, and the via's M4 enclosure breaks the end-of-line and spacing
-rules against the next pin, about five violations a pin that the router never cleared
-(backend-top-1). The SRAMs must therefore keep their pin edge upright (R0 or MY), so that
-M4 wires run straight into the pins. Upright, an SRAM is 28 um tall, and two banks no longer
-fit one above the other in the spine, so the eight SRAMs will stand in one row on the
-spine's centre line, the two banks of each landing buffer side by side with their pin edges
-toward the logic between them. This floorplan is not built yet.
+An SRAM's signal pins are M4 stubs 96 nm apart on its west edge, and the kit means them to
+be met by M4 wires running straight in. Each SRAM therefore stands upright (R0 for the
+north partitions' banks, MY for the south ones'), and is moved by less than one M4 track so
+that its pins sit on the tracks. Turned to face its partition, as first planned, the pin row
+ran along M4, each pin could only be reached by a via from M5, and the via's M4 enclosure
+broke the end-of-line and spacing rules against the next pin, about five violations a pin
+that the router never cleared (backend-top-1). Upright, an SRAM is 28 um tall, so the two
+banks at one position stand side by side on the spine's centre line, the north partition's
+to the west with its pins west and the south partition's to the east with its pins east,
+and the spine keeps about 11 um of rows above and below them.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -451,4 +450,5 @@ Supplies
 The partition draws its rails on M1 and M2 and its supply pins as M5 stripes, and nothing
 of its own goes above M5. The top keeps M6 and M7 over the partitions for its straps and the
 register-file write wires. Its M6 and M7 straps cover the whole die, join the partitions' M5
-pins, and cross the SRAMs' M4 pins, which run north to south once the SRAMs are turned.
+pins. The SRAMs' M4 supply pins run east to west, so M5 straps over each SRAM join them to
+the M6 straps.

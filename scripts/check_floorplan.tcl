@@ -153,8 +153,8 @@ if {$design eq "opn_port"} {
             set partition_box($cluster) $box
         } elseif {$master eq "fakeregfile_64x64"} {
             regexp {landing(\d)} [$inst getName] -> cluster
-            set wanted [expr {$cluster < 2 ? "R270" : "R90"}]
-            check {[$inst getOrient] eq $wanted} "macros: [$inst getName] is [$inst getOrient], pins toward partition $cluster"
+            set wanted [expr {$cluster < 2 ? "R0" : "MY"}]
+            check {[$inst getOrient] eq $wanted} "macros: [$inst getName] is [$inst getOrient], pin edge upright"
         }
     }
     foreach {west east} {0 1 2 3} {

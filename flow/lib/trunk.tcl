@@ -424,8 +424,8 @@ puts [format "trunk: die %.2f x %.2f um, spine %.2f to %.2f um, H ends at x %.2f
 
 # TAPS
 # A partition gate goes straight across from its partition's clock pin, at
-# the spine edge. A landing-buffer gate goes to its H end, on its side of
-# the centre line, or just clear of the SRAMs there. Gates, their enable
+# the spine edge. A landing-buffer gate goes to its H end, on its registers'
+# side of the centre line, or just clear of the SRAMs there. Gates, their enable
 # registers and the trunk are fixed in place. SRAM clock pins are taken off
 # for the tree builder and hung on their landing buffer's tree afterwards.
 set regions {}
@@ -451,8 +451,10 @@ foreach gate $gates {
     } else {
         if {![llength $sram_points]} { fail "trunk: [$gate getName] drives neither a partition nor SRAMs" }
         set sram_x [expr {[tcl::mathop::+ {*}[lmap point $sram_points {lindex $point 0}]] / [llength $sram_points]}]
-        set sram_y [expr {[tcl::mathop::+ {*}[lmap point $sram_points {lindex $point 1}]] / [llength $sram_points]}]
-        set north [expr {$sram_y > $spine_centre}]
+        # The SRAMs stand on the centre line, so the side of the line is that
+        # of the landing buffer's own registers.
+        set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [box_centre $iterm] 1}]] / [llength $loads]}]
+        set north [expr {$load_y > $spine_centre}]
         set side [expr {$sram_x < $die_width / 2 ? "west" : "east"}]
         lassign [dict get $h_ends $side] end_x end_y
         set gate_point [list $end_x [expr {$north ? $end_y + $gate_offset : $end_y - $gate_offset}]]

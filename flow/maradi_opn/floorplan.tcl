@@ -65,12 +65,16 @@ foreach inst [$block getInsts] {
 }
 
 # SRAMS
-# Bank k of landing buffer N sits under partition N's bank k landing pins,
-# turned so that its pin edge faces the partition and the tag arrays that
-# are placed between them. North banks sit on the spine's centre line from
-# above, south banks from below.
+# The SRAM's pins are M4 stubs on its west edge, met by M4 wires running
+# straight in, so every SRAM stands upright. Turned to face its partition,
+# the pin row ran along M4 and each pin was reached only by a via from M5,
+# whose enclosure broke the end-of-line and spacing rules against the next
+# pin (backend-top-1). Bank k of landing buffers N and N+2 stand side by
+# side on the spine's centre line, under the two partitions' bank k landing
+# pins, the north partition's SRAM to the west with its pins west (R0), the
+# south one's to the east with its pins east (MY).
 set spine_centre [expr {($spine_low + $spine_high) / 2}]
-set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     regexp {landing(\d).*bank(\d)} [$inst getName] -> cluster bank
@@ -83,33 +87,31 @@ foreach inst [$block getInsts] {
         set sum [expr {$sum + [microns [[$iterm getBBox] xCenter]]}]
         incr count
     }
-    set sram_width [microns [[$inst getMaster] getHeight]]
-    set sram_height [microns [[$inst getMaster] getWidth]]
-    set x [expr {round(($sum / $count - $sram_width / 2) / 0.054) * 0.054}]
+    set sram_width [microns [[$inst getMaster] getWidth]]
+    set sram_height [microns [[$inst getMaster] getHeight]]
+    set y [expr {round(($spine_centre - $sram_height / 2) / 0.048) * 0.048}]
     if {$cluster < 2} {
-        set y [expr {$spine_centre + $sram_halo}]
-        set orientation R270
+        set x [expr {round(($sum / $count - $sram_halo - $sram_width) / 0.054) * 0.054}]
+        set orientation R0
     } else {
-        set y [expr {$spine_centre - $sram_halo - $sram_height}]
-        set orientation R90
+        set x [expr {round(($sum / $count + $sram_halo) / 0.054) * 0.054}]
+        set orientation MY
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 
-    # Turned, the SRAM's M4 pin stubs stand in a row along its edge and are
-    # reached from the M5 tracks above them. A copy whose pins fell between
-    # tracks left some without access (DRT-0255 in detailed routing), so
-    # each copy is moved by less than one track to put its pins on them.
-    lassign [$m5_grid getGridPatternX 0] track_origin track_count track_pitch
+    # Each copy is moved by less than one track so that its pins sit on
+    # M4 tracks.
+    lassign [$m4_grid getGridPatternY 0] track_origin track_count track_pitch
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
         set box [$iterm getBBox]
-        set offset [expr {(([$box xMin] + [$box xMax]) / 2 - $track_origin) % $track_pitch}]
+        set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
         break
     }
     set status [$inst getPlacementStatus]
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] origin_x origin_y
-    $inst setLocation [expr {$origin_x - $offset}] $origin_y
+    $inst setLocation $origin_x [expr {$origin_y - $offset}]
     $inst setPlacementStatus $status
 }
 
@@ -161,8 +163,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # POWER GRID
 # The spine has the kit's rails and M5 stripes. M6 and M7 straps cover the
-# whole die, join the partitions' M5 pins and cross the SRAMs' M4 pins,
-# which run north-south once the SRAMs are turned.
+# whole die and join the partitions' M5 pins. The SRAMs' M4 supply pins run
+# east-west, so M5 straps over each SRAM join them to the M6 straps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -183,5 +185,7 @@ define_pdn_grid -name partitions -macro -cells opn_port -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
     -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
