@@ -122,7 +122,7 @@ build/maradi_opn/scan.odb: build/opn_port/scan_chains.txt
 build/opn_port/views/inputs.sha: FORCE
 	$(call stamp,flow/lib/views.tcl flow/lib/platform.tcl flow/lib/session.tcl flow/opn_port/setup.tcl constraints/opn_port.func.sdc)
 
-build/opn_port/views/opn_port_%.lib: build/opn_port/scan.odb build/opn_port/views/inputs.sha
+$(foreach corner,ss tt ff,build/opn_port/views/opn_port_$(corner).lib): build/opn_port/views/opn_port_%.lib: build/opn_port/scan.odb build/opn_port/views/inputs.sha
 	DESIGN=opn_port CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log build/opn_port/views/$*.log flow/lib/views.tcl > /dev/null
 	$(call sdc_clean,build/opn_port/views/$*.log)
 

@@ -394,7 +394,7 @@ partition 1              northeast, mirrored (MY)  its row links meet partition 
 partition 2              southwest, mirrored (MX)  cluster edge south
 partition 3              southeast, turned (R180)
 landing buffer N banks   on the spine's centre     each SRAM stands upright, so that M4
-                         line under partition N's  wires run straight into its pins, beside
+                         line, near partition N's  wires run straight into its pins, beside
                          landing pins for the bank the other partition's SRAM of that bank
 top's own logic          spine rows only           the partitions and channels hold wires
 cluster ports            outer edges, facing the   the cluster pin order per cluster
@@ -419,6 +419,14 @@ that the router never cleared (backend-top-1). Upright, an SRAM is 28 um tall, s
 banks at one position stand side by side on the spine's centre line, the north partition's
 to the west with its pins west and the south partition's to the east with its pins east,
 and the spine keeps about 11 um of rows above and below them.
+
+A pair sends about 208 pins to each side, and every SRAM input takes hold buffers beside its
+pin. Under the landing pins, the two pairs of a half left 17.7 um between their facing pin
+edges and the outer pair 13.4 um to the core edge. The outer pair therefore keeps at least
+20 um of rows to the core edge and the pairs of a half at least 30 um between them, the
+inner pair moving toward the die centre as far as that needs (6.6 um for the outer pairs
+and 18.9 um for the inner ones in backend-top-2), and the landing wires are that much
+longer.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

@@ -95,7 +95,9 @@ PORT_FINAL_VIEWS := build/opn_port/final/views/opn_port_ss.lib build/opn_port/fi
 build/opn_port/final/views/inputs.sha: FORCE
 	$(call stamp,flow/lib/views.tcl flow/lib/platform.tcl flow/lib/session.tcl flow/opn_port/setup.tcl constraints/opn_port.func.sdc)
 
-build/opn_port/final/views/opn_port_%.lib: build/opn_port/final/opn_port.odb build/opn_port/final/views/inputs.sha
+# A static pattern rule: reached through an implicit one, the routed database
+# was rebuilt although both its prerequisites were older (GNU make 4.4.1).
+$(filter %.lib,$(PORT_FINAL_VIEWS)): build/opn_port/final/views/opn_port_%.lib: build/opn_port/final/opn_port.odb build/opn_port/final/views/inputs.sha
 	DESIGN=opn_port CORNER=$(shell echo $* | tr a-z A-Z) INPUT_DB=$< OUT_DIR=$(@D) \
 		SPEF=build/opn_port/final/opn_port_$(if $(filter ff,$*),ff,ss).spef \
 		$(OPENROAD) -log $(@D)/$*.log flow/lib/views.tcl > /dev/null

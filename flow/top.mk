@@ -80,7 +80,7 @@ signoff: signoff-port signoff-top views-top clock-report-port clock-report-top g
 .PHONY: views-top
 views-top: build/maradi_opn/final/views/maradi_opn.lef
 
-build/maradi_opn/final/views/maradi_opn_%.lib: build/maradi_opn/final/maradi_opn.odb flow/lib/handoff_views.tcl $(PORT_FINAL_VIEWS)
+$(foreach corner,ss tt ff,build/maradi_opn/final/views/maradi_opn_$(corner).lib): build/maradi_opn/final/views/maradi_opn_%.lib: build/maradi_opn/final/maradi_opn.odb flow/lib/handoff_views.tcl $(PORT_FINAL_VIEWS)
 	@mkdir -p $(@D)
 	DESIGN=maradi_opn CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(@D)/$*.log flow/lib/handoff_views.tcl > /dev/null
 	$(call sdc_clean,$(@D)/$*.log)

@@ -57,10 +57,49 @@ proc fix_at {inst point} {
     if {$best eq "NULL"} { fail "trunk: no row for [$inst getName] at $x $y" }
     set site_width [[$best getSite] getWidth]
     set origin [lindex [$best getOrigin] 0]
-    set left [expr {$origin + round(([to_dbu $x] - [$master getWidth] / 2.0 - $origin) / $site_width) * $site_width}]
+    set row_box [$best getBBox]
+    set width [$master getWidth]
+    set wanted [expr {$origin + round(([to_dbu $x] - $width / 2.0 - $origin) / $site_width) * $site_width}]
+    # The nearest site run in the row that no fixed cell (tap, end cap or
+    # earlier trunk cell) covers; the legalizer cannot move those.
+    set left NULL
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$wanted + $step * $site_width}] [expr {$wanted - $step * $site_width}]] {
+            if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+            if {![fixed_overlap $candidate [expr {$candidate + $width}] [$row_box yMin] [$row_box yMax]]} {
+                set left $candidate
+                break
+            }
+        }
+        if {$left ne "NULL"} break
+    }
+    if {$left eq "NULL"} { fail "trunk: no free site for [$inst getName] near $x $y" }
     $inst setOrient [$best getOrient]
-    $inst setLocation $left [[$best getBBox] yMin]
+    $inst setLocation $left [$row_box yMin]
     $inst setPlacementStatus FIRM
+    global fixed_boxes
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Boxes of the standard cells that stay where they are: taps, end caps and
+# trunk cells already fixed. Collected once, on first use.
+proc fixed_overlap {x_low x_high y_low y_high} {
+    global fixed_boxes
+    if {![info exists fixed_boxes]} {
+        set fixed_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+            set box [$inst getBBox]
+            lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach box $fixed_boxes {
+        lassign $box left bottom right top
+        if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} { return 1 }
+    }
+    return 0
 }
 
 # CONNECTIVITY

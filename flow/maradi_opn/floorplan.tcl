@@ -75,26 +75,55 @@ foreach inst [$block getInsts] {
 # south one's to the east with its pins east (MY).
 set spine_centre [expr {($spine_low + $spine_high) / 2}]
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set sram_master [[ord::get_db] findMaster fakeregfile_64x64]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+# Each pair's centre starts under its north partition's landing pins for
+# the bank (the south partition's, mirrored MX, are at the same x). Each pair
+# sends about 208 pins to each side, and every SRAM input takes hold buffers
+# beside its pin, so the outer pair keeps $sram_edge_room um of rows to the
+# core edge and the two pairs of a half keep $sram_pair_room um between
+# them; the inner pair moves toward the die centre as far as that needs.
+set pair_reach [expr {$sram_halo + $sram_width}]
+foreach cluster {0 1} {
+    foreach bank {0 1} {
+        set sum 0.0
+        set count 0
+        foreach iterm [$partitions($cluster) getITerms] {
+            if {![regexp {^land_(valid|tag|value)\[(\d+)\]$} [[$iterm getMTerm] getName] -> field bit]} continue
+            set width [dict get {valid 1 tag 10 value 64} $field]
+            if {$bit / $width != $bank} continue
+            set sum [expr {$sum + [microns [[$iterm getBBox] xCenter]]}]
+            incr count
+        }
+        # Distance of the pair's centre from its own side's core edge
+        set from_edge [expr {$sum / $count - $core_margin}]
+        if {$cluster == 1} { set from_edge [expr {$die_width - 2 * $core_margin - $from_edge}] }
+        set pair_from_edge($cluster,$bank) $from_edge
+    }
+    if {$pair_from_edge($cluster,0) >= $pair_from_edge($cluster,1)} {
+        error "floorplan: partition $cluster's bank 0 landing pins are not nearer its side edge than bank 1's"
+    }
+    set outer [expr {max($pair_from_edge($cluster,0), $sram_edge_room + $pair_reach)}]
+    set inner [expr {max($pair_from_edge($cluster,1), $outer + 2 * $pair_reach + $sram_pair_room)}]
+    foreach bank {0 1} position [list $outer $inner] {
+        set pair_centre($cluster,$bank) [expr {$cluster == 0 ? $core_margin + $position : $die_width - $core_margin - $position}]
+        set pair_centre([expr {$cluster + 2}],$bank) $pair_centre($cluster,$bank)
+        puts [format "floorplan: SRAM pair %d bank %d centre at x %.2f um, %.2f um from under its pins" \
+            $cluster $bank $pair_centre($cluster,$bank) [expr {$position - $pair_from_edge($cluster,$bank)}]]
+    }
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     regexp {landing(\d).*bank(\d)} [$inst getName] -> cluster bank
-    set sum 0.0
-    set count 0
-    foreach iterm [$partitions($cluster) getITerms] {
-        if {![regexp {^land_(valid|tag|value)\[(\d+)\]$} [[$iterm getMTerm] getName] -> field bit]} continue
-        set width [dict get {valid 1 tag 10 value 64} $field]
-        if {$bit / $width != $bank} continue
-        set sum [expr {$sum + [microns [[$iterm getBBox] xCenter]]}]
-        incr count
-    }
-    set sram_width [microns [[$inst getMaster] getWidth]]
-    set sram_height [microns [[$inst getMaster] getHeight]]
     set y [expr {round(($spine_centre - $sram_height / 2) / 0.048) * 0.048}]
     if {$cluster < 2} {
-        set x [expr {round(($sum / $count - $sram_halo - $sram_width) / 0.054) * 0.054}]
+        set x [expr {round(($pair_centre($cluster,$bank) - $sram_halo - $sram_width) / 0.054) * 0.054}]
         set orientation R0
     } else {
-        set x [expr {round(($sum / $count + $sram_halo) / 0.054) * 0.054}]
+        set x [expr {round(($pair_centre($cluster,$bank) + $sram_halo) / 0.054) * 0.054}]
         set orientation MY
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

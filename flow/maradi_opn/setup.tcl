@@ -18,6 +18,8 @@ set core_margin 1.08
 set spine_utilization 0.60        ;# least spine width is sized for this
 set growth 0.15
 set sram_halo 1.08
+set sram_edge_room 20.0           ;# rows between an outer SRAM's pins and the core edge
+set sram_pair_room 30.0           ;# rows between the facing pin edges of two SRAM pairs
 set partition_halo 0.54
 set top_routing_layer M7
 set top_supply_layer M7
