@@ -57,10 +57,49 @@ proc fix_at {inst point} {
     if {$best eq "NULL"} { fail "trunk: no row for [$inst getName] at $x $y" }
     set site_width [[$best getSite] getWidth]
     set origin [lindex [$best getOrigin] 0]
-    set left [expr {$origin + round(([to_dbu $x] - [$master getWidth] / 2.0 - $origin) / $site_width) * $site_width}]
+    set row_box [$best getBBox]
+    set width [$master getWidth]
+    set wanted [expr {$origin + round(([to_dbu $x] - $width / 2.0 - $origin) / $site_width) * $site_width}]
+    # The nearest site run in the row that no fixed cell (tap, end cap or
+    # earlier trunk cell) covers; the legalizer cannot move those.
+    set left NULL
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$wanted + $step * $site_width}] [expr {$wanted - $step * $site_width}]] {
+            if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+            if {![fixed_overlap $candidate [expr {$candidate + $width}] [$row_box yMin] [$row_box yMax]]} {
+                set left $candidate
+                break
+            }
+        }
+        if {$left ne "NULL"} break
+    }
+    if {$left eq "NULL"} { fail "trunk: no free site for [$inst getName] near $x $y" }
     $inst setOrient [$best getOrient]
-    $inst setLocation $left [[$best getBBox] yMin]
+    $inst setLocation $left [$row_box yMin]
     $inst setPlacementStatus FIRM
+    global fixed_boxes
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Boxes of the standard cells that stay where they are: taps, end caps and
+# trunk cells already fixed. Collected once, on first use.
+proc fixed_overlap {x_low x_high y_low y_high} {
+    global fixed_boxes
+    if {![info exists fixed_boxes]} {
+        set fixed_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+            set box [$inst getBBox]
+            lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach box $fixed_boxes {
+        lassign $box left bottom right top
+        if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} { return 1 }
+    }
+    return 0
 }
 
 # CONNECTIVITY
@@ -424,8 +463,8 @@ puts [format "trunk: die %.2f x %.2f um, spine %.2f to %.2f um, H ends at x %.2f
 
 # TAPS
 # A partition gate goes straight across from its partition's clock pin, at
-# the spine edge. A landing-buffer gate goes to its H end, on its side of
-# the centre line, or just clear of the SRAMs there. Gates, their enable
+# the spine edge. A landing-buffer gate goes to its H end, on its registers'
+# side of the centre line, or just clear of the SRAMs there. Gates, their enable
 # registers and the trunk are fixed in place. SRAM clock pins are taken off
 # for the tree builder and hung on their landing buffer's tree afterwards.
 set regions {}
@@ -451,8 +490,10 @@ foreach gate $gates {
     } else {
         if {![llength $sram_points]} { fail "trunk: [$gate getName] drives neither a partition nor SRAMs" }
         set sram_x [expr {[tcl::mathop::+ {*}[lmap point $sram_points {lindex $point 0}]] / [llength $sram_points]}]
-        set sram_y [expr {[tcl::mathop::+ {*}[lmap point $sram_points {lindex $point 1}]] / [llength $sram_points]}]
-        set north [expr {$sram_y > $spine_centre}]
+        # The SRAMs stand on the centre line, so the side of the line is that
+        # of the landing buffer's own registers.
+        set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [box_centre $iterm] 1}]] / [llength $loads]}]
+        set north [expr {$load_y > $spine_centre}]
         set side [expr {$sram_x < $die_width / 2 ? "west" : "east"}]
         lassign [dict get $h_ends $side] end_x end_y
         set gate_point [list $end_x [expr {$north ? $end_y + $gate_offset : $end_y - $gate_offset}]]
