@@ -43,8 +43,21 @@ gate-enables-top: build/maradi_opn/cts.odb
 # model without layout and stays an empty cell.
 build/maradi_opn/route.sha build/maradi_opn/final.sha: private VIEW_INPUTS = $(PORT_FINAL_VIEWS)
 build/maradi_opn/route.sha build/maradi_opn/final.sha: $(PORT_FINAL_VIEWS)
-build/maradi_opn/route.sha build/maradi_opn/route.odb build/maradi_opn/final.sha \
-	build/maradi_opn/final/maradi_opn.odb: private THREADS = 8
+build/maradi_opn/route.sha build/maradi_opn/route.odb: private THREADS = 12
+build/maradi_opn/final.sha build/maradi_opn/final/maradi_opn.odb: private THREADS = 8
+
+# The M5 strap ends in line with partition pins are shortened on the clock
+# stage's database before routing (flow/lib/strap_trim.tcl gives the reason).
+build/maradi_opn/grid.odb: build/maradi_opn/cts.odb flow/lib/strap_trim.tcl
+	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads 1 -exit \
+		-log build/maradi_opn/grid.log flow/lib/strap_trim.tcl > /dev/null
+	@grep '^strap trim' build/maradi_opn/grid.log
+
+build/maradi_opn/route.odb: build/maradi_opn/grid.odb build/maradi_opn/route.sha
+	DESIGN=maradi_opn INPUT_DB=$< openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/maradi_opn/route.log flow/lib/route.tcl > /dev/null
+	$(call sdc_clean,build/maradi_opn/route.log)
+	@grep -E '^route (SS|FF|cells|violations|antenna)' build/maradi_opn/route.log
 
 $(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64))
 
