@@ -36,7 +36,8 @@ build/%/route.odb: build/%/cts.odb build/%/route.sha
 # The final files carry the design's name twice, which a pattern rule can't
 # express, so the rules are made for each design: $(1) is the design, $(2)
 # the GDS of its hardened blocks, $(3) a pattern of cells that have no GDS
-# (the kit's register-file model), which stay empty in the stream.
+# (the kit's register-file model), which stay empty in the stream, and $(4)
+# the LEF files of the macros, which the DEF names.
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_VTS := R L SL
 
@@ -53,10 +54,10 @@ build/$(1)/final/$(1).odb: build/$(1)/route.odb build/$(1)/final.sha
 # layer setup is rewritten next to the DEF. A LEF that is not found costs
 # the vias with only a warning, so any warning fails the stream, except the
 # DEF's 1 nm unit against the 0.25 nm of the GDS.
-build/$(1)/final/klayout.lyt: build/$(1)/final/$(1).odb
+build/$(1)/final/klayout.lyt: build/$(1)/final/$(1).odb $(filter build/%,$(4))
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7_DIR)/KLayout/asap7.lyt --output $$@ \
 		--lef-files $$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $$(foreach vt,$$(CELL_VTS),$$(ASAP7_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) \
-		--reference-dir $$(@D)
+		$(4) --reference-dir $$(@D)
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).odb build/$(1)/final/klayout.lyt $(2)
 	GDS_ALLOW_EMPTY='$(3)' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def -rd tech_file=$$(@D)/klayout.lyt -rd layer_map= -rd seal_file= \

@@ -59,7 +59,7 @@ build/maradi_opn/route.odb: build/maradi_opn/grid.odb build/maradi_opn/route.sha
 	$(call sdc_clean,build/maradi_opn/route.log)
 	@grep -E '^route (SS|FF|cells|violations|antenna)' build/maradi_opn/route.log
 
-$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64))
+$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef))
 
 .PHONY: route-top final-top clock-report-top
 route-top: build/maradi_opn/route.odb
