@@ -172,6 +172,26 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 8,069 (router)
      - 36,401
      - 81.1% of the core, macros included
+   * - backend-top-2 (first route)
+     - ``maradi_opn``
+     - detailed routing on upright SRAMs, stopped after pass 11 with 89 violations
+     - +3.0
+     - 0
+     - +10.5 at SS, +6.9 at FF (global route)
+     - 0
+     - 89 (router)
+     - 36,403
+     - 81.1% of the core, macros included
+   * - backend-top-2
+     - ``maradi_opn``
+     - GDS and two full sign-off runs: SIGNOFF FAIL, then SIGNOFF OPEN on port buffers, hold in shift (-4.6 ps at SS) and IR (1.48%)
+     - +22.1 (sign-off), +25.4 (final stage)
+     - 0
+     - -4.6 in shift at SS (sign-off); +10.9 at SS, +3.2 at FF (final stage)
+     - 0
+     - 0 (router); drc passed on its sampled windows
+     - 36,403
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

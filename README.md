@@ -10,19 +10,17 @@ The design has two levels: `opn_port`, one hardened partition placed four times,
 `maradi_opn` with twelve link stages, four landing buffers (eight `fakeregfile_64x64` SRAMs),
 the clock root with eight regional gates, and an AXI4-Lite register block on `cfg_clk`.
 
-![The top after its clock stage: four partitions in the corners, the spine with eight SRAMs between them](runs/images/backend-top-1-cts.png)
+![The routed top: four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/backend-top-2.png)
 
 ## Targets
 
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
 requirements' targets. **The design is not signed off.** The partition `opn_port` is
 routed to GDS and gave SIGNOFF PASS in every check and both modes, with its figures in
-`runs/signoff.csv` (backend-port-3). The top `maradi_opn` is placed and has its clock
-trunk and trees, built on the partition's final views, but its detailed routing did not
-converge (backend-top-1): the floorplan turns the SRAMs so that their pin edge runs in the
-direction of M4, their pin layer, and the router left about five violations at each SRAM
-pin. The top therefore has no
-routed database, GDS or sign-off run yet. Its open checks are listed in `signoff/pending`.
+`runs/signoff.csv` (backend-port-3). The top `maradi_opn` is routed to GDS on the upright
+SRAM floorplan with no routing violation. Its full `signoff run` in both modes gave
+SIGNOFF OPEN (backend-top-2): 26 checks pass, and three misses stand in `signoff/pending`: 42 ports with no buffer, hold in shift mode at SS (-4.6 ps at 3
+endpoints) and a static IR drop of 1.48% against 1%.
 Every run named below has a record in `runs/`.
 
 | target | limit | measured | run |
@@ -32,17 +30,17 @@ Every run named below has a record in `runs/`.
 | copies per cycle on one link | 1.0 at least | 1.0 | verification-1 |
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
-| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +75.1 ps | backend-port-3, backend-top-1 |
-| setup and hold, SS and FF, both modes | no negative slack | partition: setup +86.2 ps at SS, hold +11.0 ps at FF, signed off; top after global routing: +69.3 ps, hold +4.5 ps at SS and +6.9 ps at FF | backend-port-3, backend-top-1 |
-| `core_clk` insertion delay | 600 ps at most | 480.0 ps mean and 510.6 ps latest at SS, before routing; partition alone 179.2 ps | backend-top-1, backend-port-3 |
-| skew across the block | 100 ps at most | 62.7 ps at SS, 41.8 ps at FF, before routing | backend-top-1 |
-| `cfg_clk` against `core_clk` | 100 ps at most | +20.9 ps at SS, -12.2 ps at FF, before routing | backend-top-1 |
-| flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,627), `scripts/targets.tcl` | backend-top-1 |
-| SLVT share | 35% of cells at most | 0 of 145,529 cells | backend-top-1 |
-| static IR drop | 1% per rail and level, 2% added | partition 0.13%; top not run | backend-port-3 |
+| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +4.2 ps | backend-port-3, backend-top-2 |
+| setup and hold, SS and FF, both modes | no negative slack | partition: setup +86.2 ps at SS, hold +11.0 ps at FF, signed off; top sign-off: setup +22.1 ps, hold -4.6 ps in shift at SS (3 endpoints, open); flat across the hierarchy: setup +36.3 ps at SS, hold +3.2 ps at FF in func and +2.2 ps at SS in shift | backend-port-3, backend-top-2 |
+| `core_clk` insertion delay | 600 ps at most | 451.9 ps mean and 489.2 ps latest at SS, extracted; partition alone 179.2 ps | backend-top-2, backend-port-3 |
+| skew across the block | 100 ps at most | 44.0 ps at SS, 29.6 ps at FF, extracted | backend-top-2 |
+| `cfg_clk` against `core_clk` | 100 ps at most | +36.1 ps at SS, -5.7 ps at FF, extracted | backend-top-2 |
+| flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,627), `scripts/targets.tcl` | backend-top-2 |
+| SLVT share | 35% of cells at most | 0 of 145,867 cells | backend-top-2 |
+| static IR drop | 1% per rail and level, 2% added | partition 0.13%; top 1.48% on VDD and 1.41% on VSS (open); added 1.61% and 1.53% | backend-port-3, backend-top-2 |
 | partition utilization | 58% | 58% placed, 59.6% routed | backend-port-3 |
-| channels between partitions | 12 um at most | 6.05 um | backend-top-1 |
-| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585 | backend-top-1 |
+| channels between partitions | 12 um at most | 6.05 um | backend-top-2 |
+| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | backend-top-2 |
 
 ## RTL freeze
 
@@ -94,5 +92,6 @@ timing across the hierarchy at SS and FF in both modes (`make flat-timing`, with
 cases in `make flat-timing-bad`), and the targets that the command does not measure
 (`make targets`, with its bad case in `make targets-bad`). The stages can be run alone:
 `make final-port`, `make cts-top`, `make route-top` and `make final-top`. The partition's
-back end took about an hour on 8 threads (backend-port-3). The top's detailed routing does
-not finish on the present floorplan (backend-top-1).
+back end took about an hour on 8 threads (backend-port-3). The top took about 45 minutes
+from synthesis through its clock stage (8 and 4 threads), 52 for routing on 12 and 10 for
+its final stage and GDS; its full sign-off run took 43 minutes (backend-top-2).
