@@ -88,3 +88,7 @@ max = 8
 [[goal]]
 figure = "bench_min_link_copies_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 46000.0
