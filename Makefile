@@ -22,10 +22,13 @@ ifneq ($(wildcard flow/flat.mk),)
 include flow/flat.mk
 endif
 
-THREADS ?= 8
+# Every stage runs on a pinned thread count, here or in its rule, since
+# results repeat only at a fixed count; THREADS on the command line is
+# ignored. The stamps record the count.
+override THREADS := 8
 export THREADS
 SIGNOFF_OUT ?= build/signoff
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')

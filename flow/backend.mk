@@ -23,12 +23,22 @@ build/%/cts.odb: build/%/scan.odb build/%/cts.sha
 	$(call sdc_clean,build/$*/cts.log)
 	@grep -E '^cts (SS|FF|cells)|^clock report' build/$*/cts.log
 
+# HOLD IN SHIFT MODE
+# A session of its own with the shift constraints (flow/lib/hold_shift.tcl
+# gives the reason).
+build/%/hold.sha: FORCE
+	$(call stamp,$(BACKEND_LIB) flow/lib/hold_shift.tcl $(BACKEND_SETTINGS) constraints/$*.shift.sdc $(VIEW_INPUTS))
+
+build/%/hold.odb: build/%/cts.odb build/%/hold.sha
+	DESIGN=$* INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -log build/$*/hold.log flow/lib/hold_shift.tcl > /dev/null
+	@grep -E '^hold shift|^cts-shift (SS|FF|cells)' build/$*/hold.log
+
 # ROUTING
 build/%/route.sha: FORCE
 	$(call stamp,$(BACKEND_LIB) flow/lib/route.tcl $(BACKEND_SETTINGS) $(VIEW_INPUTS))
 
-build/%/route.odb: build/%/cts.odb build/%/route.sha
-	DESIGN=$* $(OPENROAD) -log build/$*/route.log flow/lib/route.tcl > /dev/null
+build/%/route.odb: build/%/hold.odb build/%/route.sha
+	DESIGN=$* INPUT_DB=$< $(OPENROAD) -log build/$*/route.log flow/lib/route.tcl > /dev/null
 	$(call sdc_clean,build/$*/route.log)
 	@grep -E '^route (SS|FF|cells|violations|antenna)' build/$*/route.log
 
@@ -37,7 +47,8 @@ build/%/route.odb: build/%/cts.odb build/%/route.sha
 # express, so the rules are made for each design: $(1) is the design, $(2)
 # the GDS of its hardened blocks, $(3) a pattern of cells that have no GDS
 # (the kit's register-file model), which stay empty in the stream, and $(4)
-# the LEF files of the macros, which the DEF names.
+# the LEF files of the macros, which the DEF names, and $(5) the stage whose
+# database the final stage reads (route where empty).
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_VTS := R L SL
 
@@ -45,8 +56,8 @@ build/%/final.sha: FORCE
 	$(call stamp,$(BACKEND_LIB) flow/lib/final.tcl $(BACKEND_SETTINGS) $(VIEW_INPUTS))
 
 define final_rules
-build/$(1)/final/$(1).odb: build/$(1)/route.odb build/$(1)/final.sha
-	DESIGN=$(1) $$(OPENROAD) -log build/$(1)/final.log flow/lib/final.tcl > /dev/null
+build/$(1)/final/$(1).odb: build/$(1)/$(or $(5),route).odb build/$(1)/final.sha
+	DESIGN=$(1) INPUT_DB=build/$(1)/$(or $(5),route).odb $$(OPENROAD) -log build/$(1)/final.log flow/lib/final.tcl > /dev/null
 	$$(call sdc_clean,build/$(1)/final.log)
 	@grep -E '^final (SS|FF|cells)' build/$(1)/final.log
 
