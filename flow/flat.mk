@@ -32,7 +32,7 @@ build/opn_port/final/opn_port_ss.spef build/opn_port/final/opn_port_ff.spef: bui
 # the run passes, and a failed run leaves its output in NAME.out.
 $(FLAT_DIR)/%.log: scripts/flat_timing.tcl flow/maradi_opn/setup.tcl constraints/maradi_opn.$$(call flat_mode,$$*).sdc \
 		$(FLAT_TOP_DIR)/maradi_opn.v $(FLAT_TOP_DIR)/maradi_opn_$$(call flat_suffix,$$*).spef \
-		$(FLAT_PORT_DIR)/opn_port.v $(FLAT_PORT_DIR)/opn_port_$$(call flat_suffix,$$*).spef
+		$(FLAT_PORT_DIR)/opn_port.v $(FLAT_PORT_DIR)/opn_port_$$(call flat_suffix,$$*).spef $(ICG_LIBERTY)
 	@mkdir -p $(@D)
 	CORNER=$(call flat_corner,$*) MODE=$(call flat_mode,$*) THREADS=$(FLAT_THREADS) FLAT_OUT_DIR=$(@D) \
 		FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PORT_DIR=$(FLAT_PORT_DIR) $(FLAT_STA) > $(@D)/$*.out 2>&1 \

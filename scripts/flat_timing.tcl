@@ -84,14 +84,16 @@ set partition_copies {u_port0 u_port1 u_port2 u_port3}
 set physical_only {TAPCELL_ASAP7_75t_R}
 
 # INPUTS
-# The same Liberty files as the back end reads for the corner.
+# The same Liberty files as the top's back end reads for the corner: the
+# sequential cells from the copies in build/liberty, whose ICG arcs have no
+# 'when' condition (flow/lib/icg_liberty.sh gives the reason).
 set liberty_files {}
 foreach vt $cell_vts {
     foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+                       OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
         lappend liberty_files $lib_dir/asap7sc7p5t_$group
     }
+    lappend liberty_files build/liberty/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 # The register file has one typical view, read at every corner. The SDC
 # doubles its derate for that reason.
@@ -281,9 +283,30 @@ puts "flat $run: annotation, unannotated/partial drivers by level: [join $covera
 
 # CONSTRAINTS
 # The clocks are propagated, and the port budgets are taken against the
-# mean arrival of the flat design's own registers.
+# mean arrival of the top's own registers, as at sign-off, where each
+# partition and SRAM is a macro and no sink of the top's tree. Here the
+# partitions' registers are in the netlist, and with the sequential copies
+# they are clocked in shift mode too: counted in the mean, they moved the
+# reference into a partition. While the SDC is read, the register list that
+# the port budgets draw on leaves out the partitions' registers and the
+# SRAMs.
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set kept [lmap object [::sta::all_registers_flat {*}$args] {
+        if {[level [get_full_name $object]] ne "top"} continue
+        if {[catch {$object instance} instance]} { set instance $object }
+        if {[[$instance cell] name] in $::kit_macros} continue
+        set object
+    }]
+    set ::flat_register_count [llength $kept]
+    return $kept
+}
 set text [captured { read_sdc $sdc_file }]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {![info exists ::flat_register_count]} { fail "the SDC drew on no register list, so the port budgets' reference is unknown" }
+puts "flat $run: port budgets drawn on $::flat_register_count registers of the top"
 foreach line [warnings $text] { flag "SDC: $line" }
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {

@@ -36,3 +36,23 @@ set fill_cells {}
 foreach vt {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# SEQUENTIAL LIBERTY
+# Every back-end session of the top reads the kit's sequential Liberty from
+# the run-time copies that make writes into build/liberty, without the
+# 'when' condition on the ICG cells' arcs from CLK to GCLK (the reason is in
+# flow/lib/icg_liberty.sh). The functional mode times the same arcs either
+# way; shift mode needs the copies to clock the registers behind the
+# regional gates.
+if {[info commands ::read_liberty_kit] eq ""} {
+    rename ::read_liberty ::read_liberty_kit
+    proc ::read_liberty {args} {
+        set path [lindex $args end]
+        if {[regexp {^asap7sc7p5t_SEQ_.*\.lib$} [file tail $path]]} {
+            set copy build/liberty/[file tail $path]
+            if {![file isfile $copy]} { error "sequential Liberty: $copy is missing (make writes it)" }
+            set args [lreplace $args end end $copy]
+        }
+        return [uplevel 1 [list ::read_liberty_kit {*}$args]]
+    }
+}
