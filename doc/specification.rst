@@ -460,3 +460,47 @@ of its own goes above M5. The top keeps M6 and M7 over the partitions for its st
 register-file write wires. Its M6 and M7 straps cover the whole die, join the partitions' M5
 pins. The SRAMs' M4 supply pins run east to west, so M5 straps over each SRAM join them to
 the M6 straps.
+
+The top's M7 straps are its supply pins: the chip's grid meets the block there, and the
+top's share of the static drop (1% of 0.7 V, 7 mV on each rail) counts from them. The grid
+is sized from the current that it carries. At the sign-off power of backend-top-2 the top
+drew 166.9 mW, 238 mA on each rail. Of that, each partition took 14.5 mW (21 mA) through its
+M5 pins, each SRAM 10.1 mW (14.5 mA) through its 18 M4 pin strips, and the spine's cells the
+rest, about 28 mW spread over 15,400 um2. The spine's cells stayed within 3.5 mV with the stock
+pitches; each SRAM's current, drawn from an outline 8.4 um wide, went M4, V4, an M5 strap of
+the SRAM's own grid, V5, an M6 strap (4.32 um pitch) and up to 5.4 um along it to the
+nearest M7 pin (10.8 um pitch), and dropped 10.4 mV (1.48%) at sign-off.
+
+The pitches were chosen from a trial on the floorplan (grid-trial-1): OpenROAD's static
+solver on each variant of the grid, with only the eight SRAMs drawing 10.1 mW and every M7
+pin held at 0.7 V. The stock grid read 11.1 mV there, against 10.4 mV at sign-off with every
+load, so the trial ranks variants on the SRAMs' own path.
+
+================================================== ================ =================
+variant                                             worst drop (mV)  change
+================================================== ================ =================
+stock: SRAM M5 0.12 um at 2.976 um, M7 at 10.8 um   11.1
+SRAM M5 0.312 um at 2.976 um                        9.3              wider straps
+SRAM M5 0.12 um at 1.488 um                         9.6              twice the straps
+SRAM M5 0.312 um at 1.488 um                        8.4              both
+M7 at 5.4 um                                        7.8              pins twice as dense
+SRAM M5 0.312 um at 1.488 um, M7 at 5.4 um          4.7
+SRAM M5 0.312 um at 1.488 um, M7 at 3.6 um          4.1
+SRAM M5 0.312 um at 1.488 um, M6 at 2.16 um,        4.0
+M7 at 5.4 um
+SRAM M5 0.12 um at 0.768 um, M7 at 5.4 um           4.3              chosen
+SRAM M5 0.312 um at 0.96 um, M7 at 5.4 um           4.1
+================================================== ================ =================
+
+The M7 pitch and the SRAM straps' count were the two causes; width and M6 added little.
+The grid takes M7 at 5.4 um (0.288 um straps, VDD and VSS 0.384 um apart, 11% of M7) and,
+over each SRAM and its halo, M5 straps of 0.12 um at 0.768 um, about eleven across an SRAM.
+Both keep the strap widths and via cuts of the grid that routed and passed the deck before,
+so that no new via geometry meets the deck for the first time at sign-off. Denser M6 was
+left out: it would close the east-west tracks over the SRAMs, which the spine's own traffic
+uses.
+
+For the chip, each M7 pin is a supply pin: the chip's grid must reach every one of them,
+VDD and VSS in pairs 5.4 um apart across the whole die, and the block's budget of 1% is
+met only with each pin at the supply. The drop in the chip's own grid up to the pins is the
+chip's share.

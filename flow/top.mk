@@ -3,14 +3,24 @@
 # take the place of the pattern rules in flow/backend.mk for the top. The
 # partition views are stamped too, because the trunk balances against their
 # clock insertion.
-TOP_CTS_FILES := flow/lib/cts_top.tcl flow/lib/trunk.tcl flow/lib/corners.tcl flow/lib/session.tcl \
+TOP_CTS_FILES := flow/lib/cts_top.tcl flow/lib/trunk.tcl flow/lib/icg_liberty.sh flow/lib/corners.tcl flow/lib/session.tcl \
 	flow/lib/checks.tcl flow/lib/stage_report.tcl flow/lib/repair.tcl scripts/clock_report.tcl \
 	scripts/gate_enable_report.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/clock.tcl flow/maradi_opn/eco.tcl \
 	flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS)
 
+# SEQUENTIAL LIBERTY WITHOUT THE ICG CONDITION
+# Read by every back-end session of the top (flow/maradi_opn/tree.tcl) and
+# by flat timing; flow/lib/icg_liberty.sh gives the reason.
+ICG_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,build/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(ICG_LIBERTY): build/liberty/%: flow/lib/icg_liberty.sh
+	flow/lib/icg_liberty.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM/$* $@
+
+build/maradi_opn/cts.odb build/maradi_opn/hold.odb build/maradi_opn/route.odb build/maradi_opn/eco_shift.odb \
+	build/maradi_opn/eco.odb build/maradi_opn/final/maradi_opn.odb: $(ICG_LIBERTY)
+
 # One thread count for every run of a stage, so that runs repeat. The
 # setting is private, so that a stage built on the way keeps its own count.
-build/maradi_opn/cts.sha build/maradi_opn/cts.odb gate-enables-top: private THREADS = 4
+build/maradi_opn/cts.sha build/maradi_opn/cts.odb build/maradi_opn/hold.sha build/maradi_opn/hold.odb gate-enables-top: private override THREADS = 4
 
 .PHONY: cts-top gate-enables-top
 cts-top: build/maradi_opn/cts.odb
@@ -41,14 +51,14 @@ gate-enables-top: build/maradi_opn/cts.odb
 # The pattern rules of flow/backend.mk, with the partition's final views
 # stamped too. The stream merges the partition's GDS; the register file is a
 # model without layout and stays an empty cell.
-build/maradi_opn/route.sha build/maradi_opn/final.sha: private VIEW_INPUTS = $(PORT_FINAL_VIEWS)
-build/maradi_opn/route.sha build/maradi_opn/final.sha: $(PORT_FINAL_VIEWS)
-build/maradi_opn/route.sha build/maradi_opn/route.odb: private THREADS = 12
-build/maradi_opn/final.sha build/maradi_opn/final/maradi_opn.odb: private THREADS = 8
+build/maradi_opn/hold.sha build/maradi_opn/route.sha build/maradi_opn/final.sha: private VIEW_INPUTS = $(PORT_FINAL_VIEWS)
+build/maradi_opn/hold.sha build/maradi_opn/route.sha build/maradi_opn/final.sha: $(PORT_FINAL_VIEWS)
+build/maradi_opn/route.sha build/maradi_opn/route.odb: private override THREADS = 12
+build/maradi_opn/final.sha build/maradi_opn/final/maradi_opn.odb: private override THREADS = 8
 
 # The M5 strap ends in line with partition pins are shortened on the clock
 # stage's database before routing (flow/lib/strap_trim.tcl gives the reason).
-build/maradi_opn/grid.odb: build/maradi_opn/cts.odb flow/lib/strap_trim.tcl
+build/maradi_opn/grid.odb: build/maradi_opn/hold.odb flow/lib/strap_trim.tcl
 	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads 1 -exit \
 		-log build/maradi_opn/grid.log flow/lib/strap_trim.tcl > /dev/null
 	@grep '^strap trim' build/maradi_opn/grid.log
@@ -59,7 +69,29 @@ build/maradi_opn/route.odb: build/maradi_opn/grid.odb build/maradi_opn/route.sha
 	$(call sdc_clean,build/maradi_opn/route.log)
 	@grep -E '^route (SS|FF|cells|violations|antenna)' build/maradi_opn/route.log
 
-$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef))
+# ECO ON THE ROUTED DATABASE
+# One session a mode, shift first, then the functional mode, which also
+# reads setup again (flow/lib/route_eco.tcl). Each passes the database
+# through unchanged where nothing misses.
+build/maradi_opn/eco.sha build/maradi_opn/eco_shift.odb build/maradi_opn/eco.odb: private override THREADS = 8
+build/maradi_opn/eco.sha: FORCE $(PORT_FINAL_VIEWS)
+	$(call stamp,$(BACKEND_LIB) flow/lib/route_eco.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/eco.tcl \
+		flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc constraints/maradi_opn.shift.sdc $(PORT_FINAL_VIEWS))
+
+build/maradi_opn/eco_shift.odb: build/maradi_opn/route.odb build/maradi_opn/eco.sha
+	DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/maradi_opn/eco_shift.log flow/lib/route_eco.tcl > /dev/null
+	@grep -E '^eco shift' build/maradi_opn/eco_shift.log
+
+build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sha
+	DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/maradi_opn/eco_func.log flow/lib/route_eco.tcl > /dev/null
+	@grep -E '^eco func' build/maradi_opn/eco_func.log
+
+.PHONY: eco-top
+eco-top: build/maradi_opn/eco.odb
+
+$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco))
 
 .PHONY: route-top final-top clock-report-top
 route-top: build/maradi_opn/route.odb

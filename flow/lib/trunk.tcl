@@ -121,11 +121,15 @@ proc input_loads {net} {
     }]
 }
 
-# The one cell that a clock port drives, which is its root mux.
+# The one cell that a clock port drives, which is its root mux, through the
+# port's own buffer where the floorplan put one.
 proc clock_root {port_name} {
     set bterm [[ord::get_db_block] findBTerm $port_name]
     if {$bterm eq "NULL"} { fail "trunk: no port $port_name" }
     set loads [input_loads [$bterm getNet]]
+    if {[llength $loads] == 1 && [string match port_buffer_* [[[lindex $loads 0] getInst] getName]]} {
+        set loads [input_loads [output_net [[lindex $loads 0] getInst]]]
+    }
     if {[llength $loads] != 1} {
         fail "trunk: $port_name drives [llength $loads] pins, not one root mux"
     }

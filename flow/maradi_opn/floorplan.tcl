@@ -190,10 +190,163 @@ place_pin_row $west_pins west [expr {$core_margin + 2.0}] 0.192
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# PORT BUFFERS
+# Every port that meets a standard cell gets a buffer of its own, placed
+# before global placement on the free site nearest its pin, fixed there and
+# kept from the repairs (dont_touch), so that placement, timing repair, the
+# tree and routing all see it. Sign-off wants a buffer or pad at each port
+# that switches; without these, 42 ports met logic directly (backend-top-2).
+# The cluster ports stand on the north and south edges and the west ports
+# beside partition 2, where there are no rows, so a buffer sits on the row
+# of the spine nearest its pin. A port whose net meets only partition pins
+# is a wire between the cluster and the partition, whose own ports are
+# buffered inside it, and gets none. Clock ports get an LVT buffer, like
+# the tree's cells, ahead of their root mux.
+set port_input_buffer BUFx4_ASAP7_75t_R
+set port_output_buffer BUFx6f_ASAP7_75t_R
+set port_clock_buffer BUFx4_ASAP7_75t_L
+set port_clocks {core_clk cfg_clk scan_clk}
+
+# Free intervals of each row, in database units, after taps and SRAM halos.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_list {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_list [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_list [lsort -integer -index 0 $row_list]
+proc row_blocked {row_index} {
+    global row_used
+    if {![info exists row_used($row_index)]} { return {} }
+    return $row_used($row_index)
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        if {[$master getName] ne "fakeregfile_64x64"} continue
+        set halo [expr {round($sram_halo * $dbu)}]
+    } elseif {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+    } else {
+        set halo 0
+    }
+    set box [$inst getBBox]
+    set index 0
+    foreach row $row_list {
+        lassign $row low high
+        if {[$box yMin] - $halo < $high && [$box yMax] + $halo > $low} {
+            lappend row_used($index) [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+        }
+        incr index
+    }
+}
+
+# The nearest free place on a row for a cell of width at x, or {} if none.
+proc row_place {row_index x width} {
+    global row_list site_width
+    lassign [lindex $row_list $row_index] low high left right
+    set best {}
+    set gap_left $left
+    foreach used [concat [lsort -integer -index 0 [row_blocked $row_index]] [list [list $right $right]]] {
+        lassign $used used_left used_right
+        set gap_right $used_left
+        if {$gap_right - $gap_left >= $width} {
+            set first [expr {$left + (($gap_left - $left + $site_width - 1) / $site_width) * $site_width}]
+            set last [expr {$left + (($gap_right - $width - $left) / $site_width) * $site_width}]
+            if {$first <= $last} {
+                set snapped [expr {$left + round(double($x - $left) / $site_width) * $site_width}]
+                set place [expr {min(max($snapped, $first), $last)}]
+                if {$best eq "" || abs($place - $x) < abs($best - $x)} { set best $place }
+            }
+        }
+        set gap_left [expr {max($gap_left, $used_right)}]
+    }
+    return $best
+}
+
+# Puts the cell on the free site nearest (x, y) and marks the site used.
+proc place_near {inst x y} {
+    global row_list row_used
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set index 0
+    foreach row $row_list {
+        lassign $row low high left right orient
+        set dy [expr {abs(($low + $high) / 2 - $y)}]
+        if {$best eq "" || $dy < [lindex $best 0]} {
+            set place [row_place $index [expr {$x - $width / 2}] $width]
+            if {$place ne ""} {
+                set cost [expr {$dy + abs($place + $width / 2 - $x)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $place $low $orient] }
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} { error "floorplan: no free site for [$inst getName]" }
+    lassign $best cost index place low orient
+    $inst setOrient $orient
+    $inst setLocation $place $low
+    $inst setPlacementStatus FIRM
+    lappend row_used($index) [list $place [expr {$place + $width}]]
+    return $cost
+}
+
+# Whether a net meets a standard cell.
+proc meets_cells {net} {
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
+set buffered 0
+set farthest 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![meets_cells $net]} continue
+    set name [$bterm getName]
+    set pin [$bterm getBBox]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set cell [expr {$name in $port_clocks ? $port_clock_buffer : $port_input_buffer}]
+    } else {
+        set cell $port_output_buffer
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "port_buffer_[regsub -all {[][]} $name _]"]
+    set inner [odb::dbNet_create $block "port_net_[regsub -all {[][]} $name _]"]
+    $inner setSigType [$net getSigType]
+    if {[$bterm getIoType] eq "INPUT"} {
+        # The port drives the buffer, and the buffer every load.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        # The buffer drives the port alone.
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set cost [place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set farthest [expr {max($farthest, $cost)}]
+    incr buffered
+}
+puts [format "port buffers: %d ports buffered, farthest %.2f um from its pin" $buffered [expr {$farthest / double($dbu)}]]
+
 # POWER GRID
 # The spine has the kit's rails and M5 stripes. M6 and M7 straps cover the
-# whole die and join the partitions' M5 pins. The SRAMs' M4 supply pins run
-# east-west, so M5 straps over each SRAM join them to the M6 straps.
+# whole die and join the partitions' M5 pins; the M7 straps are the supply
+# pins, where the chip's grid meets the block. The SRAMs' M4 supply pins run
+# east-west, so M5 straps over each SRAM join them to the M6 straps. The
+# pitches follow from the current (specification, Supplies): each SRAM
+# draws about 14 mA from its 28 um by 8.4 um outline, and with the stock
+# pitches (M5 at 2.976 um over the SRAMs, M7 at 10.8 um) the drop at an
+# SRAM was 1.48% against the top's 1% (backend-top-2). M7 at 5.4 um halves
+# the M6 run from an SRAM to the nearest pin, and M5 at 0.768 um over the
+# SRAMs puts about eleven straps across each one; both keep the widths and
+# via cuts that routed and passed the deck before.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -203,7 +356,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -214,7 +367,13 @@ define_pdn_grid -name partitions -macro -cells opn_port -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
     -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.768 -offset 1.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
+
+# The port buffers are kept from the repairs only now, since global_connect
+# leaves a dont_touch cell's supply pins open.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
