@@ -43,33 +43,36 @@ proc clear_of_macros {point {master NULL}} {
 proc fix_at {inst point} {
     set master [$inst getMaster]
     lassign [clear_of_macros $point $master] x y
-    set best NULL
-    set best_distance 1e9
+    # Rows that span x, nearest first. The port buffers stand on the rows
+    # along the spine's edges under the cluster pins, so the nearest row
+    # may have no free site within reach.
+    set rows {}
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         if {$x < [to_microns [$box xMin]] || $x > [to_microns [$box xMax]]} continue
-        set distance [expr {abs([to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
-        if {$distance < $best_distance} {
-            set best $row
-            set best_distance $distance
-        }
+        lappend rows [list [expr {abs([to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}] $row]
     }
-    if {$best eq "NULL"} { fail "trunk: no row for [$inst getName] at $x $y" }
-    set site_width [[$best getSite] getWidth]
-    set origin [lindex [$best getOrigin] 0]
-    set row_box [$best getBBox]
+    if {![llength $rows]} { fail "trunk: no row for [$inst getName] at $x $y" }
     set width [$master getWidth]
-    set wanted [expr {$origin + round(([to_dbu $x] - $width / 2.0 - $origin) / $site_width) * $site_width}]
-    # The nearest site run in the row that no fixed cell (tap, end cap or
-    # earlier trunk cell) covers; the legalizer cannot move those.
     set left NULL
-    for {set step 0} {$step < 200} {incr step} {
-        foreach candidate [list [expr {$wanted + $step * $site_width}] [expr {$wanted - $step * $site_width}]] {
-            if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
-            if {![fixed_overlap $candidate [expr {$candidate + $width}] [$row_box yMin] [$row_box yMax]]} {
-                set left $candidate
-                break
+    foreach entry [lrange [lsort -real -index 0 $rows] 0 7] {
+        set best [lindex $entry 1]
+        set site_width [[$best getSite] getWidth]
+        set origin [lindex [$best getOrigin] 0]
+        set row_box [$best getBBox]
+        set wanted [expr {$origin + round(([to_dbu $x] - $width / 2.0 - $origin) / $site_width) * $site_width}]
+        # The nearest site run in the row that no fixed cell (tap, end cap,
+        # port buffer or earlier trunk cell) covers; the legalizer cannot
+        # move those.
+        for {set step 0} {$step < 200} {incr step} {
+            foreach candidate [list [expr {$wanted + $step * $site_width}] [expr {$wanted - $step * $site_width}]] {
+                if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} continue
+                if {![fixed_overlap $candidate [expr {$candidate + $width}] [$row_box yMin] [$row_box yMax]]} {
+                    set left $candidate
+                    break
+                }
             }
+            if {$left ne "NULL"} break
         }
         if {$left ne "NULL"} break
     }

@@ -323,11 +323,16 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        # The buffer drives the port alone.
-        $bterm disconnect
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        # The buffer drives the port alone. The port keeps its net, whose
+        # name is the port's, and the driver and any other loads move to
+        # the new net: a port on a net of another name was written to the
+        # netlist as an assignment back onto the old net, a loop.
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set cost [place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     set farthest [expr {max($farthest, $cost)}]
