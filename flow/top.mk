@@ -133,3 +133,58 @@ $(foreach corner,ss tt ff,build/maradi_opn/final/views/maradi_opn_$(corner).lib)
 build/maradi_opn/final/views/maradi_opn.lef: build/maradi_opn/final/views/maradi_opn_ss.lib build/maradi_opn/final/views/maradi_opn_tt.lib \
 		build/maradi_opn/final/views/maradi_opn_ff.lib
 	@test -s $@
+
+# CLUSTER PIN ORDERS
+# Each cluster edge's pins in the cluster's pin order, with layer and
+# coordinates, from the final DEF, checked against the order that the
+# floorplan used. The bad case swaps two pins and must fail.
+.PHONY: pin-order-top
+pin-order-top: build/maradi_opn/final/maradi_opn.odb scripts/pin_order.py flow/cluster_pins.txt
+	python3 scripts/pin_order.py build/maradi_opn/final/maradi_opn.def flow/cluster_pins.txt build/maradi_opn/final/pin_order
+	if python3 scripts/pin_order.py build/maradi_opn/final/maradi_opn.def flow/cluster_pins.txt build/maradi_opn/pin_order_bad \
+		--swap 'copy_c0_tag[3]' 'copy_c0_tag[4]' > build/maradi_opn/pin_order_bad.log; then \
+		echo "FLOW-FAIL pin_order.py passed two swapped pins"; exit 1; fi
+	grep -q '^PIN-ORDER-FAIL cluster 0: copy_c0_tag' build/maradi_opn/pin_order_bad.log
+	@echo "pin_order: bad case failed as expected"
+
+# GATE ENABLES ON THE FINAL DATABASE
+# Each regional gate's enable register, clock arrivals and ENA slack at SS
+# and FF with the extracted parasitics. The bad case reads a folder without
+# SPEF and must fail.
+.PHONY: gate-enables-final
+gate-enables-final: build/maradi_opn/final/gate_enable.rpt
+build/maradi_opn/final/gate_enable.rpt: build/maradi_opn/final/maradi_opn.odb scripts/gate_enable_final.tcl $(ICG_LIBERTY)
+	DESIGN=maradi_opn $(OPENROAD) scripts/gate_enable_final.tcl > build/maradi_opn/gate_enable_final.log 2>&1 \
+		|| { grep -E 'GATE-ENABLE-FAIL|Error' build/maradi_opn/gate_enable_final.log; rm -f $@; exit 1; }
+	@grep -E '^gate enable final: 8 gates' build/maradi_opn/gate_enable_final.log
+	if DESIGN=maradi_opn GATE_ENABLE_SPEF_DIR=build/maradi_opn $(OPENROAD) scripts/gate_enable_final.tcl \
+		> build/maradi_opn/gate_enable_final_bad.log 2>&1; then \
+		echo "FLOW-FAIL gate_enable_final.tcl passed without SPEF"; exit 1; fi
+	grep -q '^GATE-ENABLE-FAIL .*spef is missing' build/maradi_opn/gate_enable_final_bad.log
+	@echo "gate_enable_final: bad case failed as expected"
+
+# HAND-OFF
+# make handoff collects, from the final databases, the views that the chip
+# needs into build/handoff, with a manifest of every file, the run
+# (HANDOFF_RUN) and the commit. The constraints are written plain for each
+# level, mode and corner by flow/lib/handoff_sdc.tcl.
+HANDOFF_DIR := build/handoff
+HANDOFF_RUN ?= make-handoff
+handoff_sdc_field = $(word $(2),$(subst ., ,$(notdir $(1))))
+PORT_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,build/opn_port/final/handoff/opn_port.$(mode).$(corner).sdc))
+TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,build/maradi_opn/final/handoff/maradi_opn.$(mode).$(corner).sdc))
+
+$(PORT_HANDOFF_SDC): build/opn_port/final/opn_port.odb flow/lib/handoff_sdc.tcl $(PORT_FINAL_VIEWS)
+$(TOP_HANDOFF_SDC): build/maradi_opn/final/maradi_opn.odb flow/lib/handoff_sdc.tcl $(PORT_FINAL_VIEWS) $(ICG_LIBERTY)
+$(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC):
+	@mkdir -p $(@D)
+	DESIGN=$(call handoff_sdc_field,$@,1) MODE=$(call handoff_sdc_field,$@,2) \
+		CORNER=$(shell echo $(call handoff_sdc_field,$@,3) | tr a-z A-Z) OUT_FILE=$@ \
+		$(OPENROAD) -log $(@:.sdc=.log) flow/lib/handoff_sdc.tcl > /dev/null || { grep -E 'HANDOFF-FAIL|Error' $(@:.sdc=.log); exit 1; }
+	@grep '^handoff sdc' $(@:.sdc=.log)
+
+.PHONY: handoff
+handoff: views-top pin-order-top clock-report-top clock-report-port gate-enables-final $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC) \
+		build/maradi_opn/final/maradi_opn.gds build/opn_port/final/opn_port.gds flow/handoff.tsv scripts/manifest.py
+	rm -rf $(HANDOFF_DIR)
+	RUN=$(HANDOFF_RUN) python3 scripts/manifest.py $(HANDOFF_DIR) flow/handoff.tsv
