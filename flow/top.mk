@@ -116,8 +116,8 @@ scan-shift-final: build/opn_port/final/opn_port.v build/maradi_opn/final/maradi_
 # The parts run one after the other, in this order, and make -k signoff runs
 # every part even after one has failed.
 .NOTPARALLEL: signoff
-signoff: signoff-port signoff-top views-top clock-report-port clock-report-top gate-enables-top scan-shift-final xcheck \
-	flat-timing flat-timing-bad targets targets-bad
+signoff: signoff-port signoff-top views-top clock-report-port clock-report-top gate-enables-top gate-enables-final \
+	pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad targets targets-bad
 
 # HAND-OFF VIEWS OF THE TOP
 # LEF and Liberty by corner for the chip, beside the GDS, netlist and SPEF of
