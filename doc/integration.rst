@@ -44,6 +44,35 @@ Clocks and timing
   at the block's mean insertion delay, at every corner, within the skew budget. The block's
   mean insertion delay per corner is given in the clock report.
 - Every port is specified for a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+- Every top port that meets the block's logic has a buffer of its own on the spine row
+  nearest its pin (inputs ``BUFx4_ASAP7_75t_R``, outputs ``BUFx6f_ASAP7_75t_R``, clock
+  inputs ``BUFx4_ASAP7_75t_L``). Cluster ports that run straight to a partition pin have
+  none at the top, since the partition buffers its own ports.
+
+Supplies and static drop
+------------------------
+
+- The supply pins are the top's M7 straps, VDD and VSS, 0.288 um wide, in pairs 0.384 um
+  apart, every 5.4 um across the whole die and over its full height. The chip's grid must
+  reach every one of them from M8; the block meets its share of the drop only with each pin
+  at the supply.
+- The drop is shared 1% to the top and 1% to the partitions, 2% added, of 0.7 V. The
+  chip's own grid up to the pins is outside that share. The measured drops of the signed-off
+  run are in the README's targets table, with its run.
+- The grid was sized from the current (specification, Supplies): each SRAM draws about
+  14.5 mA from an outline 8.4 um wide, which set the M7 pitch and the SRAMs' own M5 straps.
+
+Hand-off
+--------
+
+``make handoff``, after ``make signoff``, collects into ``build/handoff`` the block's GDS
+(with the partition's GDS merged in; each SRAM is an empty cell, since the kit gives
+``fakeregfile_64x64`` as LEF and Liberty only), the LEF and Liberty views of both levels at
+SS, TT and FF, the final netlists, the SPEF of both levels, the constraints of both modes for
+both levels at each corner with every port budget a plain number counted from the clock
+port, the clock and gate-enable reports, and each cluster's pin order with layer and
+coordinates. ``MANIFEST.tsv`` names the run and commit of every file, and marks as
+estimates the views that rest on the SRAM's typical-only model.
 
 Resets
 ------
