@@ -73,17 +73,21 @@ build/maradi_opn/route.odb: build/maradi_opn/grid.odb build/maradi_opn/route.sha
 # One session a mode, shift first, then the functional mode, which also
 # reads setup again (flow/lib/route_eco.tcl). Each passes the database
 # through unchanged where nothing misses.
-build/maradi_opn/eco.sha build/maradi_opn/eco_shift.odb build/maradi_opn/eco.odb: private override THREADS = 8
+build/maradi_opn/eco.sha build/maradi_opn/eco_shift.odb build/maradi_opn/eco.odb: private override THREADS = 12
 build/maradi_opn/eco.sha: FORCE $(PORT_FINAL_VIEWS)
 	$(call stamp,$(BACKEND_LIB) flow/lib/route_eco.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/eco.tcl \
 		flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc constraints/maradi_opn.shift.sdc $(PORT_FINAL_VIEWS))
 
 build/maradi_opn/eco_shift.odb: build/maradi_opn/route.odb build/maradi_opn/eco.sha
+	DESIGN=maradi_opn MODE=shift INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/maradi_opn/eco_shift_extract.log flow/lib/route_eco.tcl > /dev/null
 	DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
 		-log build/maradi_opn/eco_shift.log flow/lib/route_eco.tcl > /dev/null
 	@grep -E '^eco shift' build/maradi_opn/eco_shift.log
 
 build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sha
+	DESIGN=maradi_opn MODE=func INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/maradi_opn/eco_func_extract.log flow/lib/route_eco.tcl > /dev/null
 	DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
 		-log build/maradi_opn/eco_func.log flow/lib/route_eco.tcl > /dev/null
 	@grep -E '^eco func' build/maradi_opn/eco_func.log

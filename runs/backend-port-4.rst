@@ -13,17 +13,15 @@ not rerun.
 Stages
 ------
 
-============================ ============== ============== ==================================
-stage                         setup SS (ps)  hold (ps)      note
-============================ ============== ============== ==================================
-shift hold, before repair     7,407.8 (SS)   +12.9          shift constraints, placement RC
-shift hold, after repair      7,407.8 (SS)   +14.0          12 hold buffers
-route (global-route RC)       +77.7          +39.3 SS,      0 routing violations
-                                             +11.3 FF
-final (extracted)             +86.4          +39.2 SS,      24,788 cells, 732 hold buffers
-                                             +12.1 FF
-sign-off, worst of both modes +85.2          +12.3 (FF)
-============================ ============== ============== ==================================
+============================= =================== ================== ===============================
+stage                         setup SS (ps)       hold (ps)          note
+============================= =================== ================== ===============================
+shift hold, before repair     7,407.8 (SS, shift) +12.9              shift constraints, placement RC
+shift hold, after repair      7,407.8 (SS, shift) +14.0              12 hold buffers
+route (global-route RC)       +77.7               +39.3 SS, +11.3 FF 0 routing violations
+final (extracted)             +86.4               +39.2 SS, +12.1 FF 24,788 cells, 732 hold buffers
+sign-off, worst of both modes +85.2               +12.3 (FF)
+============================= =================== ================== ===============================
 
 Sign-off
 --------

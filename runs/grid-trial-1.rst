@@ -25,22 +25,22 @@ trial ranks the variants on the SRAMs' own path rather than predicting the sign-
 Results
 -------
 
-========================================================= ================
+========================================================== ===============
 variant                                                    worst drop (mV)
-========================================================= ================
-stock: SRAM M5 0.12 um at 2.976 um, M7 0.288 um at 10.8 um  11.1
-SRAM M5 0.312 um at 2.976 um                                9.3
-SRAM M5 0.12 um at 1.488 um                                 9.6
-SRAM M5 0.312 um at 1.488 um                                8.4
-M7 at 5.4 um                                                7.8
-SRAM M5 0.312 um at 1.488 um, M7 at 5.4 um                  4.7
-SRAM M5 0.312 um at 1.488 um, M7 at 3.6 um                  4.1
-SRAM M5 0.312 um at 1.488 um, M6 at 2.16 um, M7 at 5.4 um   4.0
-SRAM M5 0.312 um at 1.488 um, M7 0.544 um at 5.4 um         4.8
-SRAM M5 0.12 um at 0.768 um, M7 at 5.4 um                   4.3
-SRAM M5 0.312 um at 0.96 um, M7 at 5.4 um                   4.1
-SRAM M5 0.216 um at 0.96 um, M7 at 5.4 um                   4.1
-========================================================= ================
+========================================================== ===============
+stock: SRAM M5 0.12 um at 2.976 um, M7 0.288 um at 10.8 um 11.1
+SRAM M5 0.312 um at 2.976 um                               9.3
+SRAM M5 0.12 um at 1.488 um                                9.6
+SRAM M5 0.312 um at 1.488 um                               8.4
+M7 at 5.4 um                                               7.8
+SRAM M5 0.312 um at 1.488 um, M7 at 5.4 um                 4.7
+SRAM M5 0.312 um at 1.488 um, M7 at 3.6 um                 4.1
+SRAM M5 0.312 um at 1.488 um, M6 at 2.16 um, M7 at 5.4 um  4.0
+SRAM M5 0.312 um at 1.488 um, M7 0.544 um at 5.4 um        4.8
+SRAM M5 0.12 um at 0.768 um, M7 at 5.4 um                  4.3
+SRAM M5 0.312 um at 0.96 um, M7 at 5.4 um                  4.1
+SRAM M5 0.216 um at 0.96 um, M7 at 5.4 um                  4.1
+========================================================== ===============
 
 A first try at M5 straps of 0.288 um stopped with ``PDN-0114``: M5 takes widths of 0.024,
 0.12, 0.216 and 0.312 um and so on, so the wider variants use 0.312 um.

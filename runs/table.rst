@@ -192,6 +192,36 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (router); drc passed on its sampled windows
      - 36,403
      - 81.1% of the core, macros included
+   * - grid-trial-1
+     - ``maradi_opn``
+     - static drop of twelve grid variants on the floorplan, SRAM current alone
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 45,854 (die)
+     - none
+   * - backend-port-4
+     - ``opn_port``
+     - shift hold stage, routing, GDS and full sign-off: SIGNOFF PASS
+     - +85.2 (sign-off), +86.4 (final stage)
+     - 0
+     - +12.3 at FF (sign-off, both modes); +39.2 at SS, +12.1 at FF (final stage)
+     - 0
+     - 0 (router), 0 (deck)
+     - 3,873
+     - 59.6%
+   * - backend-top-3
+     - ``maradi_opn``
+     - routed with port buffers, shift hold stage and the new grid; ECO in progress, no sign-off
+     - +9.4 (placed), +19.5 (global route)
+     - 0
+     - -25.9 in shift (routed, extracted, before ECO); +11.4 at SS, +7.1 at FF (global route)
+     - 0
+     - 0 (router)
+     - 36,465
+     - 81.3% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

@@ -28,20 +28,22 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# As in the final stage: one set of extraction rules, written and read back
-# under each corner.
-proc extract_all {tag} {
-    global platform_dir corners out_dir design
+# Extracted in a session of its own (EXTRACT=1), which writes one SPEF a
+# corner and ends; the repair session reads them. Extraction in the repair
+# session itself was followed by a crash (SIGSEGV) as detailed routing
+# started, twice.
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     foreach corner $corners {
-        write_spef $out_dir/eco_${tag}_[string tolower $corner].spef
+        write_spef $out_dir/eco_${mode}_[string tolower $corner].spef
     }
-    foreach corner $corners {
-        read_spef -corner $corner $out_dir/eco_${tag}_[string tolower $corner].spef
-    }
-    foreach corner $corners {
-        file delete $out_dir/eco_${tag}_[string tolower $corner].spef
-    }
+    puts "eco $mode: parasitics extracted"
+    exit 0
+}
+foreach corner $corners {
+    set spef $out_dir/eco_${mode}_[string tolower $corner].spef
+    if {![file isfile $spef]} { fail "eco $mode: $spef is missing" }
+    read_spef -corner $corner $spef
 }
 
 proc worst {side} {
@@ -49,7 +51,6 @@ proc worst {side} {
         sta::worst_slack_scene [sta::find_scene $scene] $side}]]]
 }
 
-extract_all $mode
 set setup_before [worst max]
 set hold_before [worst min]
 puts [format "eco %s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
@@ -63,6 +64,14 @@ set repair_hold [expr {$hold_before < $eco_hold_margin}]
 if {$repair_setup || $repair_hold} {
     set before_insts {}
     foreach inst [$block getInsts] { dict set before_insts [$inst getName] [[$inst getMaster] getName] }
+    # Each signal net's pins before the repair, to find every net whose
+    # pins the repair changed.
+    set before_pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+    }
 
     global_route -start_incremental
     if {$repair_setup} {
@@ -92,21 +101,32 @@ if {$repair_setup || $repair_hold} {
         $inst setPlacementStatus PLACED
     }
 
-    # Every net on a new or resized cell loses its wires and is routed again.
+    # Every net whose pins changed, or that meets a new or resized cell,
+    # loses its wires and is routed again.
     set changed 0
     set rerouted 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]} continue
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} { incr changed }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set pins [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+        set name [$net getName]
+        set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {![dict exists $before_insts $inst_name] || [dict get $before_insts $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+                    set touched 1
+                }
             }
+        }
+        if {!$touched} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
     puts "eco $mode: $changed cells new or resized, $rerouted nets to route again"
@@ -121,8 +141,7 @@ if {$repair_setup || $repair_hold} {
     puts "eco $mode violations $violations"
     if {$violations} { fail "eco $mode: $violations routing violations" }
 
-    extract_all ${mode}_after
-    puts [format "eco %s after: setup %.1f ps, hold %.1f ps" $mode [worst max] [worst min]]
+    puts [format "eco %s after, new wires estimated: setup %.1f ps, hold %.1f ps" $mode [worst max] [worst min]]
 } else {
     puts "eco $mode: nothing to mend"
 }

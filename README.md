@@ -16,11 +16,17 @@ the clock root with eight regional gates, and an AXI4-Lite register block on `cf
 
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
 requirements' targets. **The design is not signed off.** The partition `opn_port` is
-routed to GDS and gave SIGNOFF PASS in every check and both modes, with its figures in
-`runs/signoff.csv` (backend-port-3). The top `maradi_opn` is routed to GDS on the upright
-SRAM floorplan with no routing violation. Its full `signoff run` in both modes gave
-SIGNOFF OPEN (backend-top-2): 26 checks pass, and three misses stand in `signoff/pending`: 42 ports with no buffer, hold in shift mode at SS (-4.6 ps at 3
-endpoints) and a static IR drop of 1.48% against 1%.
+routed to GDS and gave SIGNOFF PASS in every check and both modes on its current flow, with
+its figures in `runs/signoff.csv` (backend-port-4, which added hold repair in shift mode).
+The top `maradi_opn` was last signed off on the flow of backend-top-2: SIGNOFF OPEN, 26
+checks passed, three misses in `signoff/pending` (42 ports with no buffer, hold in shift at
+SS -4.6 ps, static drop 1.48% against 1%). The flow now buffers every top port at the
+floorplan, repairs hold in shift mode in a stage of its own and again by ECO on the routed
+database, times the registers behind the regional gates in shift mode, and has a grid sized
+from the SRAMs' current (grid-trial-1). The top's run on that flow, backend-top-3, is routed
+with no violation and was in its ECO stage when this was written: it missed hold in shift by
+25.9 ps at 14 endpoints before the ECO. It has no sign-off run yet, so the top's figures in
+the table below are still those of backend-top-2.
 Every run named below has a record in `runs/`.
 
 | target | limit | measured | run |
@@ -30,14 +36,14 @@ Every run named below has a record in `runs/`.
 | copies per cycle on one link | 1.0 at least | 1.0 | verification-1 |
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
-| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +4.2 ps | backend-port-3, backend-top-2 |
-| setup and hold, SS and FF, both modes | no negative slack | partition: setup +86.2 ps at SS, hold +11.0 ps at FF, signed off; top sign-off: setup +22.1 ps, hold -4.6 ps in shift at SS (3 endpoints, open); flat across the hierarchy: setup +36.3 ps at SS, hold +3.2 ps at FF in func and +2.2 ps at SS in shift | backend-port-3, backend-top-2 |
+| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +9.4 ps | backend-port-3, backend-top-3 |
+| setup and hold, SS and FF, both modes | no negative slack | partition: setup +85.2 ps at SS, hold +12.3 ps at FF, signed off (backend-port-4); top sign-off: setup +22.1 ps, hold -4.6 ps in shift at SS (3 endpoints, open); flat across the hierarchy: setup +36.3 ps at SS, hold +3.2 ps at FF in func; in shift at SS flat timing read +2.2 ps, and -4.6 ps at the same 3 endpoints once it clocked the gated registers (see backend-top-3) | backend-port-4, backend-top-2 |
 | `core_clk` insertion delay | 600 ps at most | 451.9 ps mean and 489.2 ps latest at SS, extracted; partition alone 179.2 ps | backend-top-2, backend-port-3 |
 | skew across the block | 100 ps at most | 44.0 ps at SS, 29.6 ps at FF, extracted | backend-top-2 |
 | `cfg_clk` against `core_clk` | 100 ps at most | +36.1 ps at SS, -5.7 ps at FF, extracted | backend-top-2 |
 | flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,627), `scripts/targets.tcl` | backend-top-2 |
 | SLVT share | 35% of cells at most | 0 of 145,867 cells | backend-top-2 |
-| static IR drop | 1% per rail and level, 2% added | partition 0.13%; top 1.48% on VDD and 1.41% on VSS (open); added 1.61% and 1.53% | backend-port-3, backend-top-2 |
+| static IR drop | 1% per rail and level, 2% added | partition 0.13% (backend-port-4); top 1.48% on VDD and 1.41% on VSS (open); added 1.61% and 1.53% | backend-port-4, backend-top-2 |
 | partition utilization | 58% | 58% placed, 59.6% routed | backend-port-3 |
 | channels between partitions | 12 um at most | 6.05 um | backend-top-2 |
 | scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | backend-top-2 |
@@ -91,7 +97,12 @@ and gate-enable reports, scan shift on the final netlists, the four-state reset 
 timing across the hierarchy at SS and FF in both modes (`make flat-timing`, with its bad
 cases in `make flat-timing-bad`), and the targets that the command does not measure
 (`make targets`, with its bad case in `make targets-bad`). The stages can be run alone:
-`make final-port`, `make cts-top`, `make route-top` and `make final-top`. The partition's
-back end took about an hour on 8 threads (backend-port-3). The top took about 45 minutes
-from synthesis through its clock stage (8 and 4 threads), 52 for routing on 12 and 10 for
-its final stage and GDS; its full sign-off run took 43 minutes (backend-top-2).
+`make final-port`, `make cts-top`, `make route-top`, `make eco-top` and `make final-top`.
+Each stage's thread count is pinned in the Makefile (8 by default; the top's clock and
+shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored,
+so that a rerun repeats. After `make signoff`, `make handoff` collects the hand-off views
+into `build/handoff` with a manifest (the integration notes list them). The partition's
+back end from its clock stage took about 40 minutes on 8 threads (backend-port-4). The
+top took about 20 minutes from its floorplan through placement and scan, 13 for its clock
+and shift-hold stages, and 62 for routing, 37 of them in detailed routing (backend-top-3);
+its full sign-off run took 43 minutes (backend-top-2).
