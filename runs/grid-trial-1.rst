@@ -62,4 +62,5 @@ The 0.312 um straps at 0.96 um read 0.2 mV less, but they would bring via cuts a
 widths that the deck has not yet seen on this design; the chosen grid keeps the widths and
 cuts of backend-top-2, whose GDS passed the deck. Denser M6 (4.0 mV) would close the
 east-west tracks over the SRAMs. The derivation and the note for the chip are in the
-specification, Supplies. The sign-off figure on the new grid is in backend-top-3.
+specification, Supplies. The new grid has no sign-off figure yet: backend-top-3, the first run on
+it, had not reached sign-off when this was written.
