@@ -36,9 +36,12 @@ set before [worst_hold]
 puts [format "hold shift before: %.1f ps" $before]
 
 # REPAIR
-# Hold only, to the level's hold margin. Shift setup cannot bind, so no
-# setup margin is asked for.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold only, to the level's shift hold margin (shift_hold_margin where the
+# level's tree settings give one, else its hold margin). Shift setup cannot
+# bind, so no setup margin is asked for.
+set margin [expr {[info exists shift_hold_margin] ? $shift_hold_margin : $hold_margin}]
+puts [format "hold shift margin: %.1f ps" $margin]
+repair_timing -hold -hold_margin $margin -allow_setup_violations
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -129,9 +129,83 @@ if {$repair_setup || $repair_hold} {
             incr rerouted
         }
     }
-    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again"
+
+    # Neighbours. A routed pin beside a new cell can lose its access point,
+    # and detailed routing then stops with DRT-1231 on a net that was not
+    # touched (seen on backend-top-3's first ECO, at u_landing2's scan
+    # enable pins). The signal nets of every cell within one row and half a
+    # micron of a new or resized cell lose their wires too. Nets of more
+    # than neighbour_fanout pins keep theirs, so that no scan enable or
+    # reset tree is routed again whole.
+    set neighbour_fanout 64
+    set halo_x [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
+    set halo_y [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
+    set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bins {}
+    set new_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isPad]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
+            lappend new_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+        }
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend bins $bx,$by $inst
+            }
+        }
+    }
+    set neighbour_nets 0
+    foreach area $new_boxes {
+        lassign $area x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach inst [dict get $bins $bx,$by] {
+                    set box [$inst getBBox]
+                    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+                        if {[llength [$net getITerms]] > $neighbour_fanout} continue
+                        set wire [$net getWire]
+                        if {$wire ne "NULL"} {
+                            odb::dbWire_destroy $wire
+                            incr neighbour_nets
+                        }
+                    }
+                }
+            }
+        }
+    }
+    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again, and $neighbour_nets nets beside them"
     global_route -end_incremental
-    detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1
+
+    # A pin left without an access point stops detailed routing with
+    # DRT-1231. The nets that the message names lose their wires and the
+    # route is run again, twice at most; any other failure stops the stage.
+    set attempt 0
+    while {[catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]} {
+        incr attempt
+        puts "eco $mode: detailed route stopped: $message"
+        if {$attempt > 2 || ![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+            fail "eco $mode: detailed route stopped ($message)"
+        }
+        set named 0
+        foreach token [regexp -all -inline {[^\s]+/[^\s]+} $message] {
+            set iterm [$block findITerm [string trim $token ".,;:()"]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr named
+            }
+        }
+        if {!$named} { fail "eco $mode: detailed route stopped, and its message names no routed pin ($message)" }
+        puts "eco $mode: $named named nets lose their wires; detailed route again"
+    }
     set violations 0
     if {[file exists $out_dir/eco-$mode.drc.rpt]} {
         set handle [open $out_dir/eco-$mode.drc.rpt]

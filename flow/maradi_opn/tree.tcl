@@ -25,6 +25,13 @@ set tree_cluster_diameter 20        ;# um
 
 # HOLD
 set hold_margin 10
+# Shift mode is repaired in a stage of its own on placement parasitics. On
+# backend-top-3 that stage left +10.1 ps and the extracted routed database
+# read -25.9 ps at 14 endpoints, a loss of 36 ps that the functional mode,
+# repaired again at global route, does not suffer. The shift stage therefore
+# repairs to the gap, and the ECO mends what is left. In shift, scan_en
+# selects every scan input, so the buffers land on scan, SRAM and port paths.
+set shift_hold_margin 40
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
