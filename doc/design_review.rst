@@ -50,10 +50,12 @@ checks by their name in the sign-off report.
      - During the reset pipeline's depth the block still accepted copies and drove outputs, and
        with a stopped clock nothing was reset.
      - medium
-     - Valid and ready outputs, and the copy valids, are masked by the synchronizer output,
-       which is asserted asynchronously. The hold time of each reset is specified.
+     - Valid and ready outputs, and the copy valids, are masked from the cycle of assertion:
+       the core ports by one flip-flop per cluster that the synchronizer output clears
+       asynchronously, the register block by the ``cfg_clk`` synchronizer output. The hold
+       time of each reset is specified.
      - ``test=core_reset`` and ``test=cfg_reset`` check the outputs from the cycle of assertion.
-       The four-state simulation of the final netlist (not yet run).
+       The four-state simulation of the RTL (``make xcheck``).
    * - DR-6
      - A gate closed after the top's reset stage released could leave a partition's own stage
        in reset with its clock stopped.

@@ -364,11 +364,20 @@ one more stage of its own. The top mirrors the regional stage with an ungated fl
 every gate is held open while the synchronizer, the top stage or the mirrored regional stage
 is asserted, so no stage is left in reset with its clock stopped.
 
-The synchronizer output is asserted asynchronously, and it masks ``copy_cN_valid`` on the
-way in and ``credit_cN_return``, ``wakeup_cN_valid`` and ``rf_write_cN_valid`` on the way out.
-The register block masks its ready and valid outputs with the ``cfg_clk`` synchronizer
-output in the same way. The synchronizers' flip-flops are the only ones that scan leaves
-out.
+Each cluster has a mask flip-flop of its own, placed by that cluster's ports. It is cleared
+asynchronously by the synchronizer output and set on the next edge of its landing buffer's
+clock, in step with the top stage. It masks ``copy_cN_valid`` on the way in and
+``credit_cN_return``, ``wakeup_cN_valid`` and ``rf_write_cN_valid`` on the way out. Its
+release comes one edge after the synchronizer's, while every register behind the mask is
+still held in reset, so the ports see the same cycles as with the synchronizer output as
+the mask. That edge always reaches the mask, since the gates are held open until the
+regional stage releases. The register block masks its ready and valid outputs with the
+``cfg_clk`` synchronizer output. The synchronizers' and the masks' flip-flops are the only
+ones that scan leaves out.
+
+We split the mask because a single mask register at the synchronizer drove every cluster
+edge and was the worst placed path of the top (backend-top-3, +9.4 ps at SS
+to ``wakeup_c0_valid[0]`` through four buffers).
 
 The register block sees the core domain's reset through the top stage, across the
 synchronous crossing, and answers SLVERR to core registers while it is asserted.

@@ -168,10 +168,12 @@ module maradi_opn
   logic [3:0][1:0]           port_scan_out;
 
   // CLUSTER INPUTS
-  assign copy_valid[0] = copy_c0_valid & {2{core_sync_n}};
-  assign copy_valid[1] = copy_c1_valid & {2{core_sync_n}};
-  assign copy_valid[2] = copy_c2_valid & {2{core_sync_n}};
-  assign copy_valid[3] = copy_c3_valid & {2{core_sync_n}};
+  logic [3:0] cluster_mask_n;  // from the cluster masks below
+
+  assign copy_valid[0] = copy_c0_valid & {2{cluster_mask_n[0]}};
+  assign copy_valid[1] = copy_c1_valid & {2{cluster_mask_n[1]}};
+  assign copy_valid[2] = copy_c2_valid & {2{cluster_mask_n[2]}};
+  assign copy_valid[3] = copy_c3_valid & {2{cluster_mask_n[3]}};
 
   assign copy_lookahead = {copy_c3_lookahead, copy_c2_lookahead, copy_c1_lookahead, copy_c0_lookahead};
 
@@ -255,6 +257,24 @@ module maradi_opn
     .test_enable (test_mode),
     .gated_clk   (landing_clk[3])
   );
+
+  // CLUSTER MASKS
+  // One flip-flop per cluster, placed by that cluster's ports, so that no single
+  // register drives every cluster edge. Each clears with the synchronizer output and
+  // sets on the next edge of its landing buffer's clock, one edge after the
+  // synchronizer and in step with the top stage, while every source behind the mask
+  // still holds its reset value. That edge always passes, since every gate is held
+  // open until the regional stage releases. The four clocks also keep synthesis from
+  // merging the four flip-flops into one.
+  for (genvar n = 0; n < 4; n++) begin : g_mask
+    always_ff @(posedge landing_clk[n] or negedge core_sync_n) begin
+      if (!core_sync_n) begin
+        cluster_mask_n[n] <= 1'b0;
+      end else begin
+        cluster_mask_n[n] <= 1'b1;
+      end
+    end
+  end
 
   // PARTITIONS
   opn_port u_port0 (
@@ -496,31 +516,31 @@ module maradi_opn
   );
 
   // CLUSTER OUTPUTS
-  assign credit_c0_return = credit_return[0] & {3{core_sync_n}};
-  assign wakeup_c0_valid = land_valid[0] & {2{core_sync_n}};
+  assign credit_c0_return = credit_return[0] & {3{cluster_mask_n[0]}};
+  assign wakeup_c0_valid = land_valid[0] & {2{cluster_mask_n[0]}};
   assign wakeup_c0_tag = land_tag[0];
-  assign rf_write_c0_valid = rf_write_valid[0] & {2{core_sync_n}};
+  assign rf_write_c0_valid = rf_write_valid[0] & {2{cluster_mask_n[0]}};
   assign rf_write_c0_tag = rf_write_tag[0];
   assign rf_write_c0_value = rf_write_value[0];
 
-  assign credit_c1_return = credit_return[1] & {3{core_sync_n}};
-  assign wakeup_c1_valid = land_valid[1] & {2{core_sync_n}};
+  assign credit_c1_return = credit_return[1] & {3{cluster_mask_n[1]}};
+  assign wakeup_c1_valid = land_valid[1] & {2{cluster_mask_n[1]}};
   assign wakeup_c1_tag = land_tag[1];
-  assign rf_write_c1_valid = rf_write_valid[1] & {2{core_sync_n}};
+  assign rf_write_c1_valid = rf_write_valid[1] & {2{cluster_mask_n[1]}};
   assign rf_write_c1_tag = rf_write_tag[1];
   assign rf_write_c1_value = rf_write_value[1];
 
-  assign credit_c2_return = credit_return[2] & {3{core_sync_n}};
-  assign wakeup_c2_valid = land_valid[2] & {2{core_sync_n}};
+  assign credit_c2_return = credit_return[2] & {3{cluster_mask_n[2]}};
+  assign wakeup_c2_valid = land_valid[2] & {2{cluster_mask_n[2]}};
   assign wakeup_c2_tag = land_tag[2];
-  assign rf_write_c2_valid = rf_write_valid[2] & {2{core_sync_n}};
+  assign rf_write_c2_valid = rf_write_valid[2] & {2{cluster_mask_n[2]}};
   assign rf_write_c2_tag = rf_write_tag[2];
   assign rf_write_c2_value = rf_write_value[2];
 
-  assign credit_c3_return = credit_return[3] & {3{core_sync_n}};
-  assign wakeup_c3_valid = land_valid[3] & {2{core_sync_n}};
+  assign credit_c3_return = credit_return[3] & {3{cluster_mask_n[3]}};
+  assign wakeup_c3_valid = land_valid[3] & {2{cluster_mask_n[3]}};
   assign wakeup_c3_tag = land_tag[3];
-  assign rf_write_c3_valid = rf_write_valid[3] & {2{core_sync_n}};
+  assign rf_write_c3_valid = rf_write_valid[3] & {2{cluster_mask_n[3]}};
   assign rf_write_c3_tag = rf_write_tag[3];
   assign rf_write_c3_value = rf_write_value[3];
 
