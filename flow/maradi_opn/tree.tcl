@@ -27,11 +27,12 @@ set tree_cluster_diameter 20        ;# um
 set hold_margin 10
 # Shift mode is repaired in a stage of its own on placement parasitics. On
 # backend-top-3 that stage left +10.1 ps and the extracted routed database
-# read -25.9 ps at 14 endpoints, a loss of 36 ps that the functional mode,
-# repaired again at global route, does not suffer. The shift stage therefore
-# repairs to the gap, and the ECO mends what is left. In shift, scan_en
-# selects every scan input, so the buffers land on scan, SRAM and port paths.
-set shift_hold_margin 40
+# read -25.9 ps at 14 endpoints. A shift margin of 40 ps to cover that loss
+# found 9,500 endpoints below it and stopped at the buffer limit (RSZ-0060,
+# backend-top-4), while the routed loss was at 14 endpoints and not on every
+# scan path. The shift stage keeps the level's margin, and the ECO on the
+# routed database mends the few endpoints.
+set shift_hold_margin 10
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
