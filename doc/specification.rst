@@ -450,12 +450,12 @@ longer hold the top's cells at 60% with 15% growth for the tree and repair.
 ================================ ================== =====================================
 figure                           value              run
 ================================ ================== =====================================
-partition die                    146.502 x 47.520   place-port-5
-partition cell area, synthesized 3,778 um2          place-port-5
+partition die                    146.340 x 47.520   backend-port-5
+partition cell area, synthesized 3,774 um2          backend-port-5
 partition utilization, placed    58%                place-port-5
-top die                          303.048 x 151.740  place-top-3
-spine height                     52.70 um           place-top-3
-spine area, and needed           15,532 and 14,479  place-top-3
+top die                          302.724 x 151.470  backend-top-4
+spine height                     52.43 um           backend-top-4
+spine area, and needed           15,434 and 14,426  backend-top-4
                                  um2
 spine utilization, placed        50.6%              place-top-3
 edge gap, channel                2 um, 6 um

@@ -338,6 +338,48 @@ puts [format "flat %s: setup wns %.1f tns %.1f violators %d hold wns %.1f tns %.
 if {$setup_wns < 0} { flag [format "setup slack %.1f ps at %d endpoints" $setup_wns $setup_violators] }
 if {$hold_wns < 0} { flag [format "hold slack %.1f ps at %d endpoints" $hold_wns $hold_violators] }
 
+# CLOCK ARRIVALS OF THE PARTITIONS
+# In the functional mode, core_clk's rising-edge arrival at every register
+# clock pin inside each partition copy, read through the copy's own netlist
+# and SPEF: earliest (early, derated), mean of each pin's midpoint between
+# early and late, and latest (late). The clock report gives the same rows
+# from the pin's arrival and the view's clock tree path; this is its cross
+# check.
+if {$mode eq "func"} {
+    set sinks {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set level [level [get_full_name $pin]]
+        if {$level eq "top"} continue
+        set early {}
+        set late {}
+        foreach side {min max} {
+            set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+                if {$clock ne "core_clk"} continue
+                lappend [expr {$side eq "min" ? "early" : "late"}] [sta::time_sta_ui [$path arrival]]
+            }
+            $paths finish
+        }
+        if {![llength $early] || ![llength $late]} { flag "[get_full_name $pin] has no arrival from core_clk" ; continue }
+        dict lappend sinks $level [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+    set clock_report [open $report_name.clock.rpt w]
+    puts $clock_report "core_clk at the partitions' register clock pins, flat, $corner, ps: copy sinks earliest mean latest spread"
+    foreach copy $partition_copies {
+        if {![dict exists $sinks $copy]} { flag "no register of $copy is clocked by core_clk"; continue }
+        set pairs [dict get $sinks $copy]
+        set low [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
+        set high [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
+        set mean [expr {[tcl::mathop::+ {*}[lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]] / [llength $pairs]}]
+        set line [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f" $copy [llength $pairs] $low $mean $high [expr {$high - $low}]]
+        puts $clock_report $line
+        puts "flat $run: clock $line"
+    }
+    close $clock_report
+}
+
 # RESULT
 set peak "unknown"
 set status [open /proc/self/status]

@@ -3,9 +3,10 @@
 # session, with the parasitics extracted from its wires. MODE names the
 # constraints (func or shift). Where setup and hold already meet the
 # margins of this stage, the database passes through unchanged. Otherwise
-# hold (and, in the functional mode, setup) is repaired with every placed
-# cell locked, the new and resized cells are legalised, and only the nets
-# whose pins changed lose their wires and are routed again.
+# hold (and, in the functional mode, setup, slew and capacitance) is
+# repaired with every placed cell locked, the new and resized cells are
+# legalised, and only the nets whose pins changed, and those beside them,
+# lose their wires and are routed again.
 #
 # Reads INPUT_DB, writes OUTPUT_DB and build/DESIGN/eco-MODE.rpt.
 
@@ -53,15 +54,21 @@ proc worst {side} {
 
 set setup_before [worst max]
 set hold_before [worst min]
-puts [format "eco %s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+set slews_before [sta::max_slew_violation_count]
+set caps_before [sta::max_capacitance_violation_count]
+puts [format "eco %s before: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
+    $mode $setup_before $hold_before $slews_before $caps_before]
 
 # The ECO hold margin is a quarter of the tree stage's: it mends misses
 # and leaves the rest of the routed database alone.
 set eco_hold_margin [expr {$hold_margin / 4.0}]
 set repair_setup [expr {$mode eq "func" && $setup_before < 0}]
 set repair_hold [expr {$hold_before < $eco_hold_margin}]
+# Slew and capacitance misses are repaired in the functional session only,
+# with no margin, so that only the pins over their limits change.
+set repair_electrical [expr {$mode eq "func" && ($slews_before || $caps_before)}]
 
-if {$repair_setup || $repair_hold} {
+if {$repair_setup || $repair_hold || $repair_electrical} {
     set before_insts {}
     foreach inst [$block getInsts] { dict set before_insts [$inst getName] [[$inst getMaster] getName] }
     # Each signal net's pins before the repair, to find every net whose
@@ -74,6 +81,9 @@ if {$repair_setup || $repair_hold} {
     }
 
     global_route -start_incremental
+    if {$repair_electrical} {
+        repair_design -slew_margin 0 -cap_margin 0
+    }
     if {$repair_setup} {
         repair_timing -setup -setup_margin 0 -skip_last_gasp
     }
@@ -215,7 +225,8 @@ if {$repair_setup || $repair_hold} {
     puts "eco $mode violations $violations"
     if {$violations} { fail "eco $mode: $violations routing violations" }
 
-    puts [format "eco %s after, new wires estimated: setup %.1f ps, hold %.1f ps" $mode [worst max] [worst min]]
+    puts [format "eco %s after, new wires estimated: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
+        $mode [worst max] [worst min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 } else {
     puts "eco $mode: nothing to mend"
 }

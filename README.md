@@ -50,10 +50,15 @@ Every run named below has a record in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 02523ab, its last change (assertions judged only after a reset).
-The partition signed off on it in backend-port-3, and the top's runs since have called for
-no RTL change. From here on, an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+The RTL was frozen at commit 02523ab (assertions judged only after a reset), on which the
+partition signed off in backend-port-3. It has changed once since, at the top only, for a
+reason from the placed timing report: the single reset-mask register at the core
+synchronizer drove every cluster edge and was the top's worst placed path (+9.4 ps at SS to
+`wakeup_c0_valid[0]`, backend-top-3). Each cluster now has a mask flip-flop of its own
+(specification, Resets), and the top's placed setup slack became +70.0 ps at SS
+(backend-top-4). The ports see the same cycles, and the bench, coverage and mutants gave
+the same results as before. From here on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Layout of the repository
 
