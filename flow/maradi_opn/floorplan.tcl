@@ -191,7 +191,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # PORT BUFFERS
-# Every port that meets a standard cell gets a buffer of its own, placed
+# Every connected signal port gets a buffer of its own, placed
 # before global placement on the free site nearest its pin, fixed there and
 # kept from the repairs (dont_touch), so that placement, timing repair, the
 # tree and routing all see it. Sign-off wants a buffer or pad at each port
@@ -199,9 +199,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The cluster ports stand on the north and south edges and the west ports
 # beside partition 2, where there are no rows, so a buffer sits on the row
 # of the spine nearest its pin. A port whose net meets only partition pins
-# is a wire between the cluster and the partition, whose own ports are
-# buffered inside it, and gets none. Clock ports get an LVT buffer, like
-# the tree's cells, ahead of their root mux.
+# gets one too: sign-off takes the partition for logic, and the four west
+# scan ports that ran straight into partitions 0 and 2 were its only
+# unbuffered ports (backend-top-4); the cluster inputs into the partitions
+# had buffers only where hold repair happened to add them. Clock ports get
+# an LVT buffer, like the tree's cells, ahead of their root mux.
 set port_input_buffer BUFx4_ASAP7_75t_R
 set port_output_buffer BUFx6f_ASAP7_75t_R
 set port_clock_buffer BUFx4_ASAP7_75t_L
@@ -291,19 +293,11 @@ proc place_near {inst x y} {
     return $cost
 }
 
-# Whether a net meets a standard cell.
-proc meets_cells {net} {
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} { return 1 }
-    }
-    return 0
-}
-
 set buffered 0
 set farthest 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![meets_cells $net]} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![llength [$net getITerms]]} continue
     set name [$bterm getName]
     set pin [$bterm getBBox]
     if {[$bterm getIoType] eq "INPUT"} {
