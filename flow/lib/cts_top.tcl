@@ -15,23 +15,6 @@ read_db $::env(INPUT_DB)
 read_sdc constraints/$design.func.sdc
 source flow/lib/session.tcl
 
-# PORT NETS
-# The wire between each port and its own buffer (flow/maradi_opn/floorplan.tcl)
-# is kept from the repairs of this and every later stage: hold repair
-# tried to buffer a port's net, whose only load is the dont_touch port
-# buffer, and stopped with RSZ-3009 on rf_grant_c3[1].
-set port_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match port_buffer_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getBTerms]]} {
-            $net setDoNotTouch 1
-            incr port_nets
-        }
-    }
-}
-puts "cts: $port_nets port nets kept from the repairs"
 estimate_parasitics -placement
 
 # TRUNK

@@ -192,9 +192,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PORT BUFFERS
 # Every connected signal port gets a buffer of its own, placed
-# before global placement on the free site nearest its pin, fixed there and
-# kept from the repairs (dont_touch), so that placement, timing repair, the
-# tree and routing all see it. Sign-off wants a buffer or pad at each port
+# before global placement on the free site nearest its pin and fixed there,
+# so that placement, timing repair, the tree and routing all see it. Sign-off wants a buffer or pad at each port
 # that switches; without these, 42 ports met logic directly (backend-top-2).
 # The cluster ports stand on the north and south edges and the west ports
 # beside partition 2, where there are no rows, so a buffer sits on the row
@@ -371,8 +370,23 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
-# The port buffers are kept from the repairs only now, since global_connect
-# leaves a dont_touch cell's supply pins open.
-foreach inst [$block getInsts] {
-    if {[string match port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+# The wire between each port and its buffer is kept from the repairs, which
+# then can neither remove the buffer nor put a cell between it and its pin.
+# The buffer itself stays free, so that a repair can drive or load it: with
+# the buffer dont_touch, timing-driven placement stopped with RSZ-3006 on
+# the 300 um net from partition 3's scan output to its buffer on the west
+# edge, and hold repair with RSZ-3009 on rf_grant_c3[1] (backend-top-2).
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+            $net setDoNotTouch 1
+            incr port_nets
+            break
+        }
+    }
 }
+puts "port buffers: $port_nets port nets kept from the repairs"
+
