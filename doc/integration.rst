@@ -44,10 +44,10 @@ Clocks and timing
   at the block's mean insertion delay, at every corner, within the skew budget. The block's
   mean insertion delay per corner is given in the clock report.
 - Every port is specified for a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
-- Every top port that meets the block's logic has a buffer of its own on the spine row
-  nearest its pin (inputs ``BUFx4_ASAP7_75t_R``, outputs ``BUFx6f_ASAP7_75t_R``, clock
-  inputs ``BUFx4_ASAP7_75t_L``). Cluster ports that run straight to a partition pin have
-  none at the top, since the partition buffers its own ports.
+- Every connected top port has a buffer of its own on the spine row nearest its pin
+  (inputs ``BUFx4_ASAP7_75t_R``, outputs ``BUFx6f_ASAP7_75t_R``, clock inputs
+  ``BUFx4_ASAP7_75t_L``), up to 53 um from the pin for the cluster ports, whose pins stand
+  over the partitions. The wire between a port and its buffer carries no other cell.
 
 Supplies and static drop
 ------------------------

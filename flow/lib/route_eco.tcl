@@ -59,9 +59,11 @@ set caps_before [sta::max_capacitance_violation_count]
 puts [format "eco %s before: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
     $mode $setup_before $hold_before $slews_before $caps_before]
 
-# The ECO hold margin is a quarter of the tree stage's: it mends misses
-# and leaves the rest of the routed database alone.
-set eco_hold_margin [expr {$hold_margin / 4.0}]
+# The ECO hold margin is half the tree stage's: it mends misses and leaves
+# the rest of the routed database alone. At a quarter (2.5 ps), shift hold
+# came out at +0.7 ps at sign-off, since the new wires are estimated here
+# and extracted there (backend-top-4).
+set eco_hold_margin [expr {$hold_margin / 2.0}]
 set repair_setup [expr {$mode eq "func" && $setup_before < 0}]
 set repair_hold [expr {$hold_before < $eco_hold_margin}]
 # Slew and capacitance misses are repaired in the functional session only,
