@@ -266,9 +266,13 @@ proc row_place {row_index x width} {
 }
 
 # Puts the cell on the free site nearest (x, y) and marks the site used.
+# Each buffer is given the room of the widest buffer, since the repairs may
+# resize it in place and it cannot move: a BUFx12 grown from a BUFx4
+# overlapped the next port buffer in placement (backend-top-5, first try).
+set port_buffer_room [[[ord::get_db] findMaster BUFx24_ASAP7_75t_R] getWidth]
 proc place_near {inst x y} {
-    global row_list row_used
-    set width [[$inst getMaster] getWidth]
+    global row_list row_used port_buffer_room
+    set width [expr {max([[$inst getMaster] getWidth], $port_buffer_room)}]
     set best {}
     set index 0
     foreach row $row_list {
