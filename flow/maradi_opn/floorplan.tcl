@@ -192,8 +192,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PORT BUFFERS
 # Every connected signal port gets a buffer of its own, placed
-# before global placement on the free site nearest its pin and fixed there,
-# so that placement, timing repair, the tree and routing all see it. Sign-off wants a buffer or pad at each port
+# before global placement on the free site nearest its pin, fixed there and
+# kept from the repairs (dont_touch), so that placement, timing repair, the
+# tree and routing all see it. Sign-off wants a buffer or pad at each port
 # that switches; without these, 42 ports met logic directly (backend-top-2).
 # The cluster ports stand on the north and south edges and the west ports
 # beside partition 2, where there are no rows, so a buffer sits on the row
@@ -265,14 +266,11 @@ proc row_place {row_index x width} {
     return $best
 }
 
-# Puts the cell on the free site nearest (x, y) and marks the site used.
-# Each buffer is given the room of the widest buffer, since the repairs may
-# resize it in place and it cannot move: a BUFx12 grown from a BUFx4
-# overlapped the next port buffer in placement (backend-top-5, first try).
-set port_buffer_room [[[ord::get_db] findMaster BUFx24_ASAP7_75t_R] getWidth]
-proc place_near {inst x y} {
-    global row_list row_used port_buffer_room
-    set width [expr {max([[$inst getMaster] getWidth], $port_buffer_room)}]
+# Puts the cell on the free site nearest (x, y), keeping at least room
+# free for it, and marks the site used.
+proc place_near {inst x y {room 0}} {
+    global row_list row_used
+    set width [expr {max([[$inst getMaster] getWidth], $room)}]
     set best {}
     set index 0
     foreach row $row_list {
@@ -296,6 +294,17 @@ proc place_near {inst x y} {
     return $cost
 }
 
+# A buffer is dont_touch, so that the repairs neither remove nor resize it,
+# except where a partition output drives it. Those nets run up to 300 um
+# (partition 3's scan outputs to the west edge), and timing-driven
+# placement stopped with RSZ-3006 when it could not buffer ahead of a
+# dont_touch load. Such a buffer may then be resized in place, and it cannot
+# move, so it keeps the room of the widest buffer: without that, a resized
+# buffer overlapped the next one in placement. Giving every buffer that room
+# spread the cluster ports' buffers over more rows and doubled the wire of
+# copy_c3_valid[1] to its buffer (backend-top-5, first tries).
+set free_buffers {}
+set free_room [[[ord::get_db] findMaster BUFx24_ASAP7_75t_R] getWidth]
 set buffered 0
 set farthest 0
 foreach bterm [$block getBTerms] {
@@ -303,6 +312,10 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || ![llength [$net getITerms]]} continue
     set name [$bterm getName]
     set pin [$bterm getBBox]
+    set partition_driven [expr {[$bterm getIoType] eq "OUTPUT"}]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set partition_driven 0 }
+    }
     if {[$bterm getIoType] eq "INPUT"} {
         set cell [expr {$name in $port_clocks ? $port_clock_buffer : $port_input_buffer}]
     } else {
@@ -331,7 +344,12 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $net
     }
-    set cost [place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set room 0
+    if {$partition_driven} {
+        lappend free_buffers $buffer
+        set room $free_room
+    }
+    set cost [place_near $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $room]
     set farthest [expr {max($farthest, $cost)}]
     incr buffered
 }
@@ -374,12 +392,13 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
 
-# The wire between each port and its buffer is kept from the repairs, which
-# then can neither remove the buffer nor put a cell between it and its pin.
-# The buffer itself stays free, so that a repair can drive or load it: with
-# the buffer dont_touch, timing-driven placement stopped with RSZ-3006 on
-# the 300 um net from partition 3's scan output to its buffer on the west
-# edge, and hold repair with RSZ-3009 on rf_grant_c3[1] (backend-top-2).
+# The port buffers and the wires between them and their pins are kept from
+# the repairs only now, since global_connect leaves a dont_touch cell's
+# supply pins open. The wire is kept too, since hold repair stopped with
+# RSZ-3009 on rf_grant_c3[1] when it tried to buffer it (backend-top-2).
+foreach inst [$block getInsts] {
+    if {[string match port_buffer_* [$inst getName]] && $inst ni $free_buffers} { $inst setDoNotTouch 1 }
+}
 set port_nets 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -392,5 +411,5 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "port buffers: $port_nets port nets kept from the repairs"
+puts "port buffers: $port_nets port nets kept from the repairs, [llength $free_buffers] buffers free"
 
