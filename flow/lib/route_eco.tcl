@@ -169,9 +169,9 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
             }
         }
     }
-    set neighbour_nets 0
-    foreach area $new_boxes {
-        lassign $area x0 y0 x1 y1
+    proc clear_around {x0 y0 x1 y1} {
+        global bins bin neighbour_fanout
+        set cleared 0
         for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
             for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
                 if {![dict exists $bins $bx,$by]} continue
@@ -185,38 +185,52 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
                         set wire [$net getWire]
                         if {$wire ne "NULL"} {
                             odb::dbWire_destroy $wire
-                            incr neighbour_nets
+                            incr cleared
                         }
                     }
                 }
             }
         }
+        return $cleared
+    }
+    set neighbour_nets 0
+    foreach area $new_boxes {
+        incr neighbour_nets [clear_around {*}$area]
     }
     puts "eco $mode: $changed cells new or resized, $rerouted nets to route again, and $neighbour_nets nets beside them"
     global_route -end_incremental
 
     # A pin left without an access point stops detailed routing with
-    # DRT-1231. The nets that the message names lose their wires and the
-    # route is run again, twice at most; any other failure stops the stage.
+    # DRT-1231, and the error that reaches the script holds only the code.
+    # The pins are read from the router's messages, captured as they go to
+    # the log. Every net of the cells within two rows and a micron of each
+    # such pin loses its wires, and the route is run again, twice at most.
+    # Any other failure stops the stage.
     set attempt 0
-    while {[catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]} {
+    set seen_pins {}
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
         incr attempt
         puts "eco $mode: detailed route stopped: $message"
-        if {$attempt > 2 || ![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
             fail "eco $mode: detailed route stopped ($message)"
         }
-        set named 0
-        foreach token [regexp -all -inline {[^\s]+/[^\s]+} $message] {
-            set iterm [$block findITerm [string trim $token ".,;:()"]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr named
-            }
+        set cleared 0
+        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            if {$pin in $seen_pins} continue
+            lappend seen_pins $pin
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { fail "eco $mode: DRT-1231 names $pin, which is not in the database" }
+            set box [[$iterm getInst] getBBox]
+            incr cleared [clear_around [expr {[$box xMin] - 2 * $halo_x}] [expr {[$box yMin] - 2 * $halo_y}] \
+                [expr {[$box xMax] + 2 * $halo_x}] [expr {[$box yMax] + 2 * $halo_y}]]
+            puts "eco $mode: DRT-1231 at $pin"
         }
-        if {!$named} { fail "eco $mode: detailed route stopped, and its message names no routed pin ($message)" }
-        puts "eco $mode: $named named nets lose their wires; detailed route again"
+        if {!$cleared} { fail "eco $mode: detailed route stopped with DRT-1231, and no wire near its pins was left to clear" }
+        puts "eco $mode: $cleared nets near those pins lose their wires; detailed route again"
     }
     set violations 0
     if {[file exists $out_dir/eco-$mode.drc.rpt]} {
