@@ -107,6 +107,20 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    # New and resized cells keep one site clear on each side. Abutting a
+    # routed cell, a new hold buffer left that cell's scan input without an
+    # access point, and detailed routing stopped with DRT-1231 twice on the
+    # same pin (u_landing1's prefetch register, backend-top-5).
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} {
+        set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+    }
     detailed_placement
     check_placement -verbose
     foreach inst $locked {
@@ -201,36 +215,17 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
     global_route -end_incremental
 
     # A pin left without an access point stops detailed routing with
-    # DRT-1231, and the error that reaches the script holds only the code.
-    # The pins are read from the router's messages, captured as they go to
-    # the log. Every net of the cells within two rows and a micron of each
-    # such pin loses its wires, and the route is run again, twice at most.
-    # Any other failure stops the stage.
-    set attempt 0
-    set seen_pins {}
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} break
-        incr attempt
-        puts "eco $mode: detailed route stopped: $message"
-        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-            fail "eco $mode: detailed route stopped ($message)"
-        }
-        set cleared 0
-        foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            if {$pin in $seen_pins} continue
-            lappend seen_pins $pin
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} { fail "eco $mode: DRT-1231 names $pin, which is not in the database" }
-            set box [[$iterm getInst] getBBox]
-            incr cleared [clear_around [expr {[$box xMin] - 2 * $halo_x}] [expr {[$box yMin] - 2 * $halo_y}] \
-                [expr {[$box xMax] + 2 * $halo_x}] [expr {[$box yMax] + 2 * $halo_y}]]
-            puts "eco $mode: DRT-1231 at $pin"
-        }
-        if {!$cleared} { fail "eco $mode: detailed route stopped with DRT-1231, and no wire near its pins was left to clear" }
-        puts "eco $mode: $cleared nets near those pins lose their wires; detailed route again"
+    # DRT-1231, and the error that reaches the script holds only the code,
+    # so the router's messages are captured as they go to the log, and the
+    # pins are named in the failure. Routing again in the same session, with
+    # the wires around the pin cleared, did not converge (134 violations
+    # after 64 iterations, backend-top-5), so the stage stops.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+        fail "eco $mode: detailed route stopped ($message) [join $pins {, }]"
     }
     set violations 0
     if {[file exists $out_dir/eco-$mode.drc.rpt]} {
