@@ -79,17 +79,24 @@ build/maradi_opn/eco.sha: FORCE $(PORT_FINAL_VIEWS)
 		flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc constraints/maradi_opn.shift.sdc $(PORT_FINAL_VIEWS))
 
 build/maradi_opn/eco_shift.odb: build/maradi_opn/route.odb build/maradi_opn/eco.sha
+	rm -f build/maradi_opn/eco_shift_again.log
 	DESIGN=maradi_opn MODE=shift INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
 		-log build/maradi_opn/eco_shift_extract.log flow/lib/route_eco.tcl > /dev/null
 	DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_shift.log flow/lib/route_eco.tcl > /dev/null
-	@grep -E '^eco shift' build/maradi_opn/eco_shift.log
+		-log build/maradi_opn/eco_shift.log flow/lib/route_eco.tcl > /dev/null \
+	|| { test -s build/maradi_opn/eco_shift_avoid.txt && DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init \
+		-no_splash -threads $(THREADS) -exit -log build/maradi_opn/eco_shift_again.log flow/lib/route_eco.tcl > /dev/null; }
+	@grep -hE '^eco shift' build/maradi_opn/eco_shift.log
+	@if [ -f build/maradi_opn/eco_shift_again.log ]; then grep -hE '^eco shift' build/maradi_opn/eco_shift_again.log; fi
 
 build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sha
+	rm -f build/maradi_opn/eco_func_again.log
 	DESIGN=maradi_opn MODE=func INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
 		-log build/maradi_opn/eco_func_extract.log flow/lib/route_eco.tcl > /dev/null
 	DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_func.log flow/lib/route_eco.tcl > /dev/null
+		-log build/maradi_opn/eco_func.log flow/lib/route_eco.tcl > /dev/null \
+	|| { test -s build/maradi_opn/eco_func_avoid.txt && DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init \
+		-no_splash -threads $(THREADS) -exit -log build/maradi_opn/eco_func_again.log flow/lib/route_eco.tcl > /dev/null; }
 	@grep -E '^eco func' build/maradi_opn/eco_func.log
 
 .PHONY: eco-top

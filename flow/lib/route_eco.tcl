@@ -33,7 +33,9 @@ set block [ord::get_db_block]
 # corner and ends; the repair session reads them. Extraction in the repair
 # session itself was followed by a crash (SIGSEGV) as detailed routing
 # started, twice.
+set avoid_file $out_dir/eco_${mode}_avoid.txt
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+    file delete $avoid_file
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     foreach corner $corners {
         write_spef $out_dir/eco_${mode}_[string tolower $corner].spef
@@ -82,6 +84,22 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
             expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
     }
 
+    # Pins at which an earlier session of this stage stopped with DRT-1231
+    # (see below) keep their nets out of the repair, so that no new cell
+    # lands on them.
+    set avoided {}
+    if {[file isfile $avoid_file]} {
+        set handle [open $avoid_file]
+        foreach pin [split [string trim [read $handle]] \n] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "eco $mode: $pin in $avoid_file is not in the database" }
+            [$iterm getNet] setDoNotTouch 1
+            lappend avoided [$iterm getNet]
+        }
+        close $handle
+        puts "eco $mode: [llength $avoided] nets kept from the repair after DRT-1231"
+    }
+
     global_route -start_incremental
     if {$repair_electrical} {
         repair_design -slew_margin 0 -cap_margin 0
@@ -107,6 +125,8 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+    foreach net $avoided { $net setDoNotTouch 0 }
+
     # New and resized cells keep one site clear on each side. Abutting a
     # routed cell, a new hold buffer left that cell's scan input without an
     # access point, and detailed routing stopped with DRT-1231 twice on the
@@ -216,15 +236,23 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
 
     # A pin left without an access point stops detailed routing with
     # DRT-1231, and the error that reaches the script holds only the code,
-    # so the router's messages are captured as they go to the log, and the
-    # pins are named in the failure. Routing again in the same session, with
-    # the wires around the pin cleared, did not converge (134 violations
-    # after 64 iterations, backend-top-5), so the stage stops.
+    # so the router's messages are captured as they go to the log. Routing
+    # again in the same session, with the wires around the pin cleared, did
+    # not converge (134 violations after 64 iterations), and one site of
+    # padding beside the new cells did not help: the pin was the scan input
+    # that a new hold buffer drove (backend-top-5). The pins are written to
+    # the avoid list and the session stops; make runs it once more, and the
+    # repair then leaves those nets alone.
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]
     if {$failed} {
         set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+        if {[llength $pins]} {
+            set handle [open $avoid_file a]
+            puts $handle [join $pins \n]
+            close $handle
+        }
         fail "eco $mode: detailed route stopped ($message) [join $pins {, }]"
     }
     set violations 0
