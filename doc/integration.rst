@@ -5,6 +5,17 @@ These notes are for the engineers who place Maradi-OPN in the core and build the
 around it. The port-level behaviour is in the interface note. What follows are the rules that
 the surrounding logic must keep, and the facts that it must allow for.
 
+Outline and pins
+----------------
+
+The block is 302.724 um by 151.470 um (45,854 um2), with the four partitions in its corners
+and the spine between them. Each cluster's ports stand on the outer edge over its own
+partition, 332 pins in the cluster pin order: clusters 0 and 1 on the north edge, 2 and 3
+on the south edge. The order runs west to east for clusters 0 and 2 and east to west for
+clusters 1 and 3, whose partitions are mirrored. The clocks, resets, test, scan and
+AXI ports stand on the west edge, the clocks nearest the southwest corner. ``make handoff``
+writes each cluster's pins with layer and coordinates from the final DEF.
+
 Clusters
 --------
 
@@ -42,7 +53,10 @@ Clocks and timing
   arrival of ``core_clk`` (or ``cfg_clk``) at the block's own registers, and not from the clock
   pin. The flip-flops in the clusters that launch and capture these signals must be clocked
   at the block's mean insertion delay, at every corner, within the skew budget. The block's
-  mean insertion delay per corner is given in the clock report.
+  mean insertion delay per corner is given in the clock report. In backend-top-4 the
+  mean arrival of ``core_clk`` at the block's own registers was 476 ps at SS, 355 ps at
+  TT and 286 ps at FF, and that of ``cfg_clk`` 538 ps, 386 ps and 297 ps (sign-off,
+  extracted).
 - Every port is specified for a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 - Every connected top port has a buffer of its own on the spine row nearest its pin
   (inputs ``BUFx4_ASAP7_75t_R``, outputs ``BUFx6f_ASAP7_75t_R``, clock inputs
@@ -59,6 +73,11 @@ Supplies and static drop
 - The drop is shared 1% to the top and 1% to the partitions, 2% added, of 0.7 V. The
   chip's own grid up to the pins is outside that share. The measured drops of the signed-off
   run are in the README's targets table, with its run.
+- Measured static drop, with every M7 pin held at the supply: the top 0.58% on VDD and
+  0.56% on VSS (backend-top-4), the partition 0.13% and 0.12% (backend-port-5), 0.71% and
+  0.68% added. The worst spots are SRAMs on the spine's centre line.
+- The block draws 167.4 mW at TT on the bench's sustained workload (backend-top-4), the
+  four partitions 14.46 mW each of it (backend-port-5).
 - The grid was sized from the current (specification, Supplies): each SRAM draws about
   14.5 mA from an outline 8.4 um wide, which set the M7 pitch and the SRAMs' own M5 straps.
 

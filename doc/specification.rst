@@ -343,6 +343,24 @@ reset                        the buffer's reset stage
 ``gate_override``            everything
 ============================ ==============================================================
 
+Each gate's enable register is timed to the gate's enable pin like any other path, with the
+gate's clock taken early at its trunk tap. All sixteen checks were closed at SS and FF
+corners with extracted parasitics in backend-top-4 (``make gate-enables-final``). Arrivals
+are early/late in ps, slacks in ps at the enable pin:
+
+=========== ================ ================ ========== ========== ========== ==========
+gate        gate CLK, SS     register CLK, SS setup SS   hold SS    setup FF   hold FF
+=========== ================ ================ ========== ========== ========== ==========
+port0       261.9/300.5      472.0/540.2      +514.8     +409.9     +772.5     +202.3
+port1       257.7/295.9      461.0/526.4      +538.9     +389.3     +790.8     +188.5
+port2       257.5/295.1      464.2/531.8      +472.0     +447.9     +756.6     +218.9
+port3       254.0/291.1      451.2/515.5      +597.5     +336.2     +817.1     +165.6
+landing0    261.4/299.9      469.2/535.9      +580.8     +348.3     +805.5     +173.2
+landing1    257.1/295.2      460.4/525.9      +605.5     +327.0     +817.7     +163.8
+landing2    256.8/294.1      469.9/538.5      +565.1     +364.3     +795.0     +184.2
+landing3    253.8/290.8      451.0/515.3      +608.7     +325.9     +822.3     +160.9
+=========== ================ ================ ========== ========== ========== ==========
+
 The landing credit takes one ungated flip-flop (LC1), because the partition's counter would
 otherwise be clocked only once the credit itself had opened the gate, one edge too late.
 The landing buffer's ``busy`` is high when a bank holds an entry, a read is in flight, the

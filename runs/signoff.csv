@@ -3,19 +3,19 @@ maradi_opn,bench_copies_per_cycle,8
 maradi_opn,bench_link_copies_per_cycle,1
 maradi_opn,bench_wakeup_latency_cycles,6
 maradi_opn,bench_wakeup_to_write_cycles,4
-maradi_opn,cell_area_um2,6653.51
+maradi_opn,cell_area_um2,6682.45
 maradi_opn,core_area_um2,44877.2
 maradi_opn,die_area_um2,45853.6
 maradi_opn,excepted_endpoints,16
 maradi_opn,exceptions,13
-maradi_opn,hold_slack_ns,-0.004587
+maradi_opn,hold_slack_ns,0.000674
 maradi_opn,max_delays_ns,13.2142
 maradi_opn,period_ns,1.0714
-maradi_opn,power_mw,166.898
-maradi_opn,setup_slack_ns,0.022065
-maradi_opn,synth_cells,43503
-maradi_opn,timed_endpoints,41662
-maradi_opn,wire_length_um,398274
+maradi_opn,power_mw,167.412
+maradi_opn,setup_slack_ns,0.030336
+maradi_opn,synth_cells,43294
+maradi_opn,timed_endpoints,41670
+maradi_opn,wire_length_um,409683
 opn_port,bench_copies_per_cycle,8
 opn_port,bench_link_copies_per_cycle,1
 opn_port,bench_wakeup_latency_cycles,6

@@ -222,6 +222,26 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (router)
      - 36,465
      - 81.3% of the core, macros included
+   * - backend-port-5
+     - ``opn_port``
+     - rebuilt from an empty build folder, signed off (SIGNOFF PASS)
+     - +79.6 (sign-off)
+     - 0
+     - +11.6 at FF (sign-off)
+     - 0
+     - 0
+     - 3,874
+     - 59.6%
+   * - backend-top-4
+     - ``maradi_opn``
+     - one reset mask per cluster; routed, ECO, signed off with 8 unbuffered scan ports
+     - +70.0 (placed), +30.3 (sign-off)
+     - 0
+     - +0.7 in shift at SS, +4.4 at FF (sign-off)
+     - 0
+     - 0
+     - 36,432
+     - 81.2% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

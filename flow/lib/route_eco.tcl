@@ -5,8 +5,8 @@
 # margins of this stage, the database passes through unchanged. Otherwise
 # hold (and, in the functional mode, setup, slew and capacitance) is
 # repaired with every placed cell locked, the new and resized cells are
-# legalised, and only the nets whose pins changed, and those beside them,
-# lose their wires and are routed again.
+# legalised, and only the nets whose pins changed lose their wires and are
+# routed again.
 #
 # Reads INPUT_DB, writes OUTPUT_DB and build/DESIGN/eco-MODE.rpt.
 
@@ -176,73 +176,19 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
         }
     }
 
-    # Neighbours. A routed pin beside a new cell can lose its access point,
-    # and detailed routing then stops with DRT-1231 on a net that was not
-    # touched (seen on backend-top-3's first ECO, at u_landing2's scan
-    # enable pins). The signal nets of every cell within one row and half a
-    # micron of a new or resized cell lose their wires too. Nets of more
-    # than neighbour_fanout pins keep theirs, so that no scan enable or
-    # reset tree is routed again whole.
-    set neighbour_fanout 64
-    set halo_x [expr {round(0.54 * [$block getDbUnitsPerMicron])}]
-    set halo_y [expr {round(0.27 * [$block getDbUnitsPerMicron])}]
-    set bin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set bins {}
-    set new_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isPad]} continue
-        set box [$inst getBBox]
-        set name [$inst getName]
-        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
-            lappend new_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-                [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-        }
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-                dict lappend bins $bx,$by $inst
-            }
-        }
-    }
-    proc clear_around {x0 y0 x1 y1} {
-        global bins bin neighbour_fanout
-        set cleared 0
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins $bx,$by]} continue
-                foreach inst [dict get $bins $bx,$by] {
-                    set box [$inst getBBox]
-                    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-                    foreach iterm [$inst getITerms] {
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-                        if {[llength [$net getITerms]] > $neighbour_fanout} continue
-                        set wire [$net getWire]
-                        if {$wire ne "NULL"} {
-                            odb::dbWire_destroy $wire
-                            incr cleared
-                        }
-                    }
-                }
-            }
-        }
-        return $cleared
-    }
-    set neighbour_nets 0
-    foreach area $new_boxes {
-        incr neighbour_nets [clear_around {*}$area]
-    }
-    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again, and $neighbour_nets nets beside them"
+    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again"
     global_route -end_incremental
 
     # A pin left without an access point stops detailed routing with
     # DRT-1231, and the error that reaches the script holds only the code,
-    # so the router's messages are captured as they go to the log. Routing
-    # again in the same session, with the wires around the pin cleared, did
-    # not converge (134 violations after 64 iterations), and one site of
-    # padding beside the new cells did not help: the pin was the scan input
-    # that a new hold buffer drove (backend-top-5). The pins are written to
-    # the avoid list and the session stops; make runs it once more, and the
-    # repair then leaves those nets alone.
+    # so the router's messages are captured as they go to the log. The pins
+    # are written to the avoid list and the session stops; make runs it once
+    # more, and the repair then leaves those nets alone. On backend-top-5 the
+    # same scan input stopped the route three times: routing again in the
+    # same session did not converge (134 violations after 64 iterations),
+    # and neither one site of padding beside the new cells nor the avoid list
+    # helped while the wires of the nets beside the new cells were cleared,
+    # so they no longer are.
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]
