@@ -242,6 +242,16 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0
      - 36,432
      - 81.2% of the core, macros included
+   * - backend-top-5
+     - ``maradi_opn``
+     - every port buffered; routed, shift ECO stopped by DRT-1231, no sign-off
+     - +85.2 (placed), +20.2 (global route)
+     - 0
+     - -19.2 in shift (routed, extracted, before ECO)
+     - 0
+     - 0 (router)
+     - 36,380 (clock stage)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

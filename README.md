@@ -10,23 +10,23 @@ The design has two levels: `opn_port`, one hardened partition placed four times,
 `maradi_opn` with twelve link stages, four landing buffers (eight `fakeregfile_64x64` SRAMs),
 the clock root with eight regional gates, and an AXI4-Lite register block on `cfg_clk`.
 
-![The routed top: four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/backend-top-2.png)
+![The routed top (backend-top-4): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/backend-top-4.png)
 
 ## Targets
 
 The targets are the specification's locked limits in `signoff/*.limits.toml` and the
-requirements' targets. **The design is not signed off.** The partition `opn_port` is
-routed to GDS and gave SIGNOFF PASS in every check and both modes on its current flow, with
-its figures in `runs/signoff.csv` (backend-port-4, which added hold repair in shift mode).
-The top `maradi_opn` was last signed off on the flow of backend-top-2: SIGNOFF OPEN, 26
-checks passed, three misses in `signoff/pending` (42 ports with no buffer, hold in shift at
-SS -4.6 ps, static drop 1.48% against 1%). The flow now buffers every top port at the
-floorplan, repairs hold in shift mode in a stage of its own and again by ECO on the routed
-database, times the registers behind the regional gates in shift mode, and has a grid sized
-from the SRAMs' current (grid-trial-1). The top's run on that flow, backend-top-3, is routed
-with no violation and was in its ECO stage when this was written: it missed hold in shift by
-25.9 ps at 14 endpoints before the ECO. It has no sign-off run yet, so the top's figures in
-the table below are still those of backend-top-2.
+requirements' targets. **The design is not signed off.** Both levels were rebuilt from an
+empty build folder on the current flow. The partition `opn_port` gave SIGNOFF PASS in every
+check and both modes (backend-port-5), with its figures in `runs/signoff.csv`. The top
+`maradi_opn` last signed off as backend-top-4: every check passed but `electrical`, whose one
+miss, listed in `signoff/pending`, is eight scan ports running straight into partitions 0
+and 2 with no buffer. Hold in shift mode (+0.7 ps at SS) and the static drop (0.58%) are
+closed there. The flow now buffers every connected port, and the top's run on it,
+backend-top-5, is routed with no violation, but its ECO stops in detailed routing with
+DRT-1231 at one scan input (`u_landing1.prefetch_value[0][79]`), so it has no final
+database and no sign-off run; the last attempt leaves the wires beside the new cells alone.
+The top's figures below are backend-top-4's where it measured them, and backend-top-2's
+for the project's targets that were not run again.
 Every run named below has a record in `runs/`.
 
 | target | limit | measured | run |
@@ -36,14 +36,14 @@ Every run named below has a record in `runs/`.
 | copies per cycle on one link | 1.0 at least | 1.0 | verification-1 |
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
-| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +9.4 ps | backend-port-3, backend-top-3 |
-| setup and hold, SS and FF, both modes | no negative slack | partition: setup +85.2 ps at SS, hold +12.3 ps at FF, signed off (backend-port-4); top sign-off: setup +22.1 ps, hold -4.6 ps in shift at SS (3 endpoints, open); flat across the hierarchy: setup +36.3 ps at SS, hold +3.2 ps at FF in func; in shift at SS flat timing read +2.2 ps, and -4.6 ps at the same 3 endpoints once it clocked the gated registers (see backend-top-3) | backend-port-4, backend-top-2 |
-| `core_clk` insertion delay | 600 ps at most | 451.9 ps mean and 489.2 ps latest at SS, extracted; partition alone 179.2 ps | backend-top-2, backend-port-3 |
-| skew across the block | 100 ps at most | 44.0 ps at SS, 29.6 ps at FF, extracted | backend-top-2 |
-| `cfg_clk` against `core_clk` | 100 ps at most | +36.1 ps at SS, -5.7 ps at FF, extracted | backend-top-2 |
+| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +70.0 ps | backend-port-3, backend-top-4 |
+| setup and hold, SS and FF, both modes | no negative slack | partition: setup +79.6 ps at SS, hold +11.6 ps at FF, signed off (backend-port-5); top sign-off: setup +30.3 ps at SS, hold +0.7 ps in shift at SS and +4.4 ps at FF; flat across the hierarchy: setup +27.7 ps at SS, hold +0.7 ps in shift at SS and +4.4 ps at FF | backend-port-5, backend-top-4 |
+| `core_clk` insertion delay | 600 ps at most | 476.0 ps mean and 513.1 ps latest at SS, extracted; partition alone 179.1 ps | backend-top-4, backend-port-5 |
+| skew across the block | 100 ps at most | 70.2 ps at SS, 40.3 ps at FF, extracted (clock report) | backend-top-4 |
+| `cfg_clk` against `core_clk` | 100 ps at most | +62.4 ps at SS, +10.9 ps at FF, mean arrivals at sign-off | backend-top-4 |
 | flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,627), `scripts/targets.tcl` | backend-top-2 |
 | SLVT share | 35% of cells at most | 0 of 145,867 cells | backend-top-2 |
-| static IR drop | 1% per rail and level, 2% added | partition 0.13% (backend-port-4); top 1.48% on VDD and 1.41% on VSS (open); added 1.61% and 1.53% | backend-port-4, backend-top-2 |
+| static IR drop | 1% per rail and level, 2% added | partition 0.13% and 0.12%; top 0.58% on VDD and 0.56% on VSS; added 0.71% and 0.68% | backend-port-5, backend-top-4 |
 | partition utilization | 58% | 58% placed, 59.6% routed | backend-port-3 |
 | channels between partitions | 12 um at most | 6.05 um | backend-top-2 |
 | scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | backend-top-2 |
