@@ -63,6 +63,12 @@ Tried in turn, each on the same routed database and repair:
   19 cells, so the repair had not touched that net.
 
 In all three the ECO also cleared the wires of every net beside a new cell (226 to 237
-nets), which backend-top-4's ECO had done without harm. The flow no longer does, and that
-run was under way when this was written. Its result, a final database and a sign-off run
-of this layout are not in this record.
+nets), which backend-top-4's ECO had done without harm. A fourth run, by make, with those
+wires left alone, started its first iteration with 143 violations in place of 441 and
+stopped at the same pin in the same iteration. The cause was not found: the pin's own cell
+did not move and its net was not repaired. Untried: taking the pin's instance out of the
+legalization area altogether, or clearing every wire and routing the whole top again from
+its guides.
+
+This layout has no final database and no sign-off run. The flow as committed stops at
+``build/maradi_opn/eco_shift.odb`` on it, so ``make signoff`` does not complete for the top.
