@@ -65,7 +65,8 @@ Tried in turn, each on the same routed database and repair:
 In all three the ECO also cleared the wires of every net beside a new cell (226 to 237
 nets), which backend-top-4's ECO had done without harm. A fourth run, by make, with those
 wires left alone, started its first iteration with 143 violations in place of 441 and
-stopped at the same pin in the same iteration. The cause was not found: the pin's own cell
+stopped at the same pin in the same iteration, and so did make's second session with the
+pin on the avoid list. The cause was not found: the pin's own cell
 did not move and its net was not repaired. Untried: taking the pin's instance out of the
 legalization area altogether, or clearing every wire and routing the whole top again from
 its guides.

@@ -23,7 +23,7 @@ miss, listed in `signoff/pending`, is eight scan ports running straight into par
 and 2 with no buffer. Hold in shift mode (+0.7 ps at SS) and the static drop (0.58%) are
 closed there. The flow now buffers every connected port, and the top's run on it,
 backend-top-5, is routed with no violation, but its ECO stops in detailed routing with
-DRT-1231 at one scan input (`u_landing1.prefetch_value[0][79]`) in four tries, so it has
+DRT-1231 at one scan input (`u_landing1.prefetch_value[0][79]`) in five tries, so it has
 no final database and no sign-off run, and `make signoff` does not complete for the top on
 the committed flow.
 The top's figures below are backend-top-4's where it measured them, and backend-top-2's
