@@ -85,9 +85,10 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
     }
 
     # Pins at which an earlier session of this stage stopped with DRT-1231
-    # (see below) keep their nets out of the repair, so that no new cell
-    # lands on them.
+    # (see below) keep their nets out of the repair, and every net on their
+    # cells is routed again from its guide.
     set avoided {}
+    set avoided_insts {}
     if {[file isfile $avoid_file]} {
         set handle [open $avoid_file]
         foreach pin [split [string trim [read $handle]] \n] {
@@ -95,6 +96,7 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "eco $mode: $pin in $avoid_file is not in the database" }
             [$iterm getNet] setDoNotTouch 1
             lappend avoided [$iterm getNet]
+            lappend avoided_insts [$iterm getInst]
         }
         close $handle
         puts "eco $mode: [llength $avoided] nets kept from the repair after DRT-1231"
@@ -127,20 +129,6 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
     }
     foreach net $avoided { $net setDoNotTouch 0 }
 
-    # New and resized cells keep one site clear on each side. Abutting a
-    # routed cell, a new hold buffer left that cell's scan input without an
-    # access point, and detailed routing stopped with DRT-1231 twice on the
-    # same pin (u_landing1's prefetch register, backend-top-5).
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]} {
-            lappend moved $name
-        }
-    }
-    if {[llength $moved]} {
-        set_placement_padding -instances [get_cells $moved] -left 1 -right 1
-    }
     detailed_placement
     check_placement -verbose
     foreach inst $locked {
@@ -176,19 +164,35 @@ if {$repair_setup || $repair_hold || $repair_electrical} {
         }
     }
 
-    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again"
+    # Every net on a cell with a pin in the avoid list loses its wires too,
+    # so that the router builds that cell's pin access and its wires anew.
+    set cleared 0
+    foreach inst [lsort -unique $avoided_insts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts "eco $mode: $changed cells new or resized, $rerouted nets to route again, $cleared more on the avoid list's cells"
     global_route -end_incremental
 
     # A pin left without an access point stops detailed routing with
     # DRT-1231, and the error that reaches the script holds only the code,
     # so the router's messages are captured as they go to the log. The pins
     # are written to the avoid list and the session stops; make runs it once
-    # more, and the repair then leaves those nets alone. On backend-top-5 the
-    # same scan input stopped the route three times: routing again in the
-    # same session did not converge (134 violations after 64 iterations),
-    # and neither one site of padding beside the new cells nor the avoid list
-    # helped while the wires of the nets beside the new cells were cleared,
-    # so they no longer are.
+    # more, and that session keeps the pins' nets out of the repair and
+    # clears the wires of every net on their cells (above). On backend-top-5
+    # the shift ECO stopped so five times at one scan input,
+    # u_landing1.prefetch_value[0][79]/SI, 29 um from the nearest new cell,
+    # on a net that the repair had not touched: routing again in the same
+    # session did not converge (134 violations), and neither padding beside
+    # the new cells, clearing the wires of their neighbours' nets, nor the
+    # avoid list alone helped.
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $out_dir/eco-$mode.drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]
