@@ -28,6 +28,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $tree_buffers -root_buf $tre
     -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
     -sink_clustering_max_diameter $tree_cluster_diameter
 hang_srams
+adopt_stranded_sinks $tree_cluster_diameter
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

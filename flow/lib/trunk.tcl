@@ -412,6 +412,62 @@ proc hang_srams {} {
     }
 }
 
+# STRANDED SINKS
+# The tree builder can leave a register on a branch net, above the leaves
+# that the same net drives and far from its buffer: u_links.link_value[1][63]
+# hung 87.7 um from its branch buffer and had 72 ps of clock slew at TT,
+# against the specification's 60 ps (backend-top-5, sign-off's clocks
+# check), and it was a leaf buffer early against its neighbours. A register
+# farther than max_distance (um, Manhattan) from the buffer of a branch net
+# moves to the output net of the nearest leaf buffer on that branch, and so
+# lands at the depth of the registers around it.
+proc adopt_stranded_sinks {max_distance} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_name [[$driver getInst] getName]
+        if {![string match clkbuf_* $driver_name] || [string match clkbuf_leaf_* $driver_name]} continue
+        set leaves {}
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_leaf_* [$inst getName]]} {
+                lappend leaves $inst
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $leaves]} continue
+        set from [box_centre [$driver getInst]]
+        foreach iterm $registers {
+            set at [box_centre [$iterm getInst]]
+            set distance [expr {abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])}]
+            if {$distance <= $max_distance} continue
+            set best NULL
+            set best_distance 1e9
+            foreach leaf $leaves {
+                set point [box_centre $leaf]
+                set leaf_distance [expr {abs([lindex $at 0] - [lindex $point 0]) + abs([lindex $at 1] - [lindex $point 1])}]
+                if {$leaf_distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $leaf_distance
+                }
+            }
+            set leaf_net [[$best findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr moved
+            puts [format "trunk: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [$net getName] $distance [$leaf_net getName] $best_distance]
+        }
+    }
+    puts "trunk: $moved stranded registers moved to a leaf"
+    estimate_parasitics -placement
+}
+
 # OBJECTS
 set block [ord::get_db_block]
 set die [$block getDieArea]
