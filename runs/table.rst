@@ -244,13 +244,13 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 81.2% of the core, macros included
    * - backend-top-5
      - ``maradi_opn``
-     - every port buffered; routed, shift ECO stopped by DRT-1231, no sign-off
-     - +85.2 (placed), +20.2 (global route)
+     - every port buffered; routed, shift ECO routed on its second session, GDS; sign-off failed on one register's clock slew (72 ps at TT)
+     - +67.5 (sign-off)
      - 0
-     - -19.2 in shift (routed, extracted, before ECO)
+     - +5.4 at FF (sign-off)
      - 0
-     - 0 (router)
-     - 36,380 (clock stage)
+     - 0 (sign-off)
+     - 36,407 (final)
      - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
