@@ -252,6 +252,16 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (sign-off)
      - 36,407 (final)
      - 81.1% of the core, macros included
+   * - backend-top-6
+     - ``maradi_opn``
+     - stranded register moved to a leaf; GDS; SIGNOFF PASS (not recorded)
+     - +50.8 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 36,406 (final)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.
