@@ -196,6 +196,14 @@ $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC):
 
 .PHONY: handoff
 handoff: views-top pin-order-top clock-report-top clock-report-port gate-enables-final $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC) \
-		build/maradi_opn/final/maradi_opn.gds build/opn_port/final/opn_port.gds flow/handoff.tsv scripts/manifest.py
-	rm -rf $(HANDOFF_DIR)
+		build/maradi_opn/final/maradi_opn.gds build/opn_port/final/opn_port.gds build/targets/cfg_clk.clock.rpt \
+		flow/handoff.tsv scripts/manifest.py
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR)_bad
 	RUN=$(HANDOFF_RUN) python3 scripts/manifest.py $(HANDOFF_DIR) flow/handoff.tsv
+	@# Bad case: a list that names a file the build does not have must fail.
+	{ cat flow/handoff.tsv; printf 'missing.lef\tbuild/maradi_opn/final/views/missing.lef\t-\n'; } > build/handoff_bad.tsv
+	if RUN=$(HANDOFF_RUN) python3 scripts/manifest.py $(HANDOFF_DIR)_bad build/handoff_bad.tsv > build/handoff_bad.log 2>&1; then \
+		echo "FLOW-FAIL manifest.py passed a list with a missing file"; exit 1; fi
+	grep -q '^MANIFEST-FAIL .*missing.lef is missing or empty' build/handoff_bad.log
+	rm -rf $(HANDOFF_DIR)_bad
+	@echo "manifest: bad case failed as expected"
