@@ -53,9 +53,9 @@ Clocks and timing
   arrival of ``core_clk`` (or ``cfg_clk``) at the block's own registers, and not from the clock
   pin. The flip-flops in the clusters that launch and capture these signals must be clocked
   at the block's mean insertion delay, at every corner, within the skew budget. The block's
-  mean insertion delay per corner is given in the clock report. In backend-top-4 the
-  mean arrival of ``core_clk`` at the block's own registers was 476 ps at SS, 355 ps at
-  TT and 286 ps at FF, and that of ``cfg_clk`` 538 ps, 386 ps and 297 ps (sign-off,
+  mean insertion delay per corner is given in the clock report. In release-1.0 the
+  mean arrival of ``core_clk`` at the block's own registers was 463 ps at SS, 347 ps at
+  TT and 281 ps at FF, and that of ``cfg_clk`` 532 ps, 383 ps and 296 ps (sign-off,
   extracted).
 - Every port is specified for a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
 - Every connected top port has a buffer of its own on the spine row nearest its pin
@@ -74,10 +74,11 @@ Supplies and static drop
   chip's own grid up to the pins is outside that share. The measured drops of the signed-off
   run are in the README's targets table, with its run.
 - Measured static drop, with every M7 pin held at the supply: the top 0.58% on VDD and
-  0.56% on VSS (backend-top-4), the partition 0.13% and 0.12% (backend-port-5), 0.71% and
-  0.68% added. The worst spots are SRAMs on the spine's centre line.
-- The block draws 167.4 mW at TT on the bench's sustained workload (backend-top-4), the
-  four partitions 14.46 mW each of it (backend-port-5).
+  0.56% on VSS, the partition 0.13% and 0.12%, 0.71% and 0.68% added (release-1.0, both
+  levels' sign-off runs). The worst spots are SRAMs on the spine's centre line.
+- The block draws 167.3 mW at TT on the bench's sustained workload, the four partitions
+  14.46 mW each of it (release-1.0). The SRAM has a typical view only, so power and drop
+  are estimates.
 - The grid was sized from the current (specification, Supplies): each SRAM draws about
   14.5 mA from an outline 8.4 um wide, which set the M7 pitch and the SRAMs' own M5 straps.
 
@@ -87,11 +88,12 @@ Hand-off
 ``make handoff``, after ``make signoff``, collects into ``build/handoff`` the block's GDS
 (with the partition's GDS merged in; each SRAM is an empty cell, since the kit gives
 ``fakeregfile_64x64`` as LEF and Liberty only), the LEF and Liberty views of both levels at
-SS, TT and FF, the final netlists, the SPEF of both levels, the constraints of both modes for
-both levels at each corner with every port budget a plain number counted from the clock
-port, the clock and gate-enable reports, and each cluster's pin order with layer and
-coordinates. ``MANIFEST.tsv`` names the run and commit of every file, and marks as
-estimates the views that rest on the SRAM's typical-only model.
+SS, TT and FF, the final netlists, the SPEF of both levels, the constraints of both modes
+for both levels at each corner with every port budget a plain number counted from the clock
+port, the clock reports (``core_clk`` of both levels, ``cfg_clk`` of the top) and the
+gate-enable report, and each cluster's pin order with layer and coordinates. ``MANIFEST.tsv``
+names the run and commit of every file, and marks as estimates the views that rest on the
+SRAM's typical-only model.
 
 Resets
 ------

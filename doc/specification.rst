@@ -345,20 +345,20 @@ reset                        the buffer's reset stage
 
 Each gate's enable register is timed to the gate's enable pin like any other path, with the
 gate's clock taken early at its trunk tap. All sixteen checks were closed at SS and FF
-corners with extracted parasitics in backend-top-4 (``make gate-enables-final``). Arrivals
+corners with extracted parasitics in release-1.0 (``make gate-enables-final``). Arrivals
 are early/late in ps, slacks in ps at the enable pin:
 
 =========== ================ ================ ========== ========== ========== ==========
 gate        gate CLK, SS     register CLK, SS setup SS   hold SS    setup FF   hold FF
 =========== ================ ================ ========== ========== ========== ==========
-port0       261.9/300.5      472.0/540.2      +514.8     +409.9     +772.5     +202.3
-port1       257.7/295.9      461.0/526.4      +538.9     +389.3     +790.8     +188.5
-port2       257.5/295.1      464.2/531.8      +472.0     +447.9     +756.6     +218.9
-port3       254.0/291.1      451.2/515.5      +597.5     +336.2     +817.1     +165.6
-landing0    261.4/299.9      469.2/535.9      +580.8     +348.3     +805.5     +173.2
-landing1    257.1/295.2      460.4/525.9      +605.5     +327.0     +817.7     +163.8
-landing2    256.8/294.1      469.9/538.5      +565.1     +364.3     +795.0     +184.2
-landing3    253.8/290.8      451.0/515.3      +608.7     +325.9     +822.3     +160.9
+port0       246.1/283.2      454.3/519.5      +519.6     +406.3     +777.3     +200.5
+port1       249.0/286.5      449.7/514.3      +525.7     +400.9     +783.0     +194.5
+port2       243.0/279.1      453.2/519.4      +480.2     +440.3     +759.5     +216.3
+port3       244.9/281.3      441.0/504.0      +544.2     +384.8     +795.2     +185.3
+landing0    245.7/282.6      460.3/526.2      +576.8     +354.5     +800.2     +179.4
+landing1    248.4/285.8      446.1/509.9      +608.7     +323.7     +818.6     +162.0
+landing2    242.4/278.2      465.2/533.4      +552.2     +376.0     +785.1     +193.1
+landing3    244.9/281.1      441.0/504.0      +620.1     +315.3     +828.3     +154.8
 =========== ================ ================ ========== ========== ========== ==========
 
 The landing credit takes one ungated flip-flop (LC1), because the partition's counter would
@@ -471,7 +471,7 @@ figure                           value              run
 partition die                    146.340 x 47.520   backend-port-5
 partition cell area, synthesized 3,774 um2          backend-port-5
 partition utilization, placed    58%                place-port-5
-top die                          302.724 x 151.470  backend-top-4
+top die                          302.724 x 151.470  release-1.0
 spine height                     52.43 um           backend-top-4
 spine area, and needed           15,434 and 14,426  backend-top-4
                                  um2

@@ -262,6 +262,26 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (sign-off)
      - 36,406 (final)
      - 81.1% of the core, macros included
+   * - release-1.0
+     - ``opn_port``
+     - clean ``make signoff`` from an empty build folder; SIGNOFF PASS, recorded
+     - +85.2 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,896 (final)
+     - 59.6%
+   * - release-1.0
+     - ``maradi_opn``
+     - clean ``make signoff`` from an empty build folder; SIGNOFF PASS, recorded; ``make handoff``
+     - +27.8 (sign-off)
+     - 0
+     - +5.5 at TT (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 36,408 (final)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

@@ -10,44 +10,67 @@ The design has two levels: `opn_port`, one hardened partition placed four times,
 `maradi_opn` with twelve link stages, four landing buffers (eight `fakeregfile_64x64` SRAMs),
 the clock root with eight regional gates, and an AXI4-Lite register block on `cfg_clk`.
 
-![The routed top (backend-top-4): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/backend-top-4.png)
+![The routed top (release-1.0): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/release-1.0.png)
 
-## Targets
+## Release 1.0
 
-The targets are the specification's locked limits in `signoff/*.limits.toml` and the
-requirements' targets. **The design is not signed off.** Both levels were rebuilt from an
-empty build folder on the current flow. The partition `opn_port` gave SIGNOFF PASS in every
-check and both modes (backend-port-5), with its figures in `runs/signoff.csv`. The top
-`maradi_opn` last signed off as backend-top-4: every check passed but `electrical`, whose one
-miss, listed in `signoff/pending`, is eight scan ports running straight into partitions 0
-and 2 with no buffer. Hold in shift mode (+0.7 ps at SS) and the static drop (0.58%) are
-closed there. The flow now buffers every connected port, and the top's run on it,
-backend-top-5, is routed with no violation, but its ECO stops in detailed routing with
-DRT-1231 at one scan input (`u_landing1.prefetch_value[0][79]`) in five tries, so it has
-no final database and no sign-off run, and `make signoff` does not complete for the top on
-the committed flow.
-The top's figures below are backend-top-4's where it measured them, and backend-top-2's
-for the project's targets that were not run again.
-Every run named below has a record in `runs/`.
+Release 1.0 is signed off: `signoff` gave **SIGNOFF PASS** for `opn_port` (27 checks
+passed) and for `maradi_opn` (29 checks passed), both in the functional and the scan-shift
+mode, and `signoff/pending` is empty. The figures below come from the run release-1.0: one
+`make -k signoff RECORD=--record` from a fresh clone of commit 4186a61 with an empty build
+folder, then `make handoff` on commit d4de331, which changes only the hand-off recipe, its
+file list and run records. Its record is `runs/release-1.0.rst`, and the recorded figures
+are in `runs/signoff.csv`. The project's own scripts passed on the same databases: flat
+timing in both modes at SS and FF, the targets, the clock and gate-enable reports, scan
+shift through all fourteen chains of the final netlists, the four-state reset check and the
+pin order, each with its bad case failing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| copies per cycle, balanced workload | 8.0 at least | 8.0 | verification-1 |
-| copy-to-wakeup latency, idle receiver | 8 cycles at most | 6 | verification-1 |
-| copies per cycle on one link | 1.0 at least | 1.0 | verification-1 |
+| copies per cycle, balanced workload | 8.0 at least | 8.0 | verification-1, release-1.0 (sign-off bench) |
+| copy-to-wakeup latency, idle receiver | 8 cycles at most | 6 | verification-1, release-1.0 (sign-off bench) |
+| copies per cycle on one link | 1.0 at least | 1.0 | verification-1, release-1.0 (sign-off bench) |
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
-| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +70.0 ps | backend-port-3, backend-top-4 |
-| setup and hold, SS and FF, both modes | no negative slack | partition: setup +79.6 ps at SS, hold +11.6 ps at FF, signed off (backend-port-5); top sign-off: setup +30.3 ps at SS, hold +0.7 ps in shift at SS and +4.4 ps at FF; flat across the hierarchy: setup +27.7 ps at SS, hold +0.7 ps in shift at SS and +4.4 ps at FF | backend-port-5, backend-top-4 |
-| `core_clk` insertion delay | 600 ps at most | 476.0 ps mean and 513.1 ps latest at SS, extracted; partition alone 179.1 ps | backend-top-4, backend-port-5 |
-| skew across the block | 100 ps at most | 70.2 ps at SS, 40.3 ps at FF, extracted (clock report) | backend-top-4 |
-| `cfg_clk` against `core_clk` | 100 ps at most | +62.4 ps at SS, +10.9 ps at FF, mean arrivals at sign-off | backend-top-4 |
-| flip-flops behind the regional gates | 80% at least | 94.0% (27,864 of 29,627), `scripts/targets.tcl` | backend-top-2 |
-| SLVT share | 35% of cells at most | 0 of 145,867 cells | backend-top-2 |
-| static IR drop | 1% per rail and level, 2% added | partition 0.13% and 0.12%; top 0.58% on VDD and 0.56% on VSS; added 0.71% and 0.68% | backend-port-5, backend-top-4 |
-| partition utilization | 58% | 58% placed, 59.6% routed | backend-port-3 |
-| channels between partitions | 12 um at most | 6.05 um | backend-top-2 |
-| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | backend-top-2 |
+| placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +85.2 ps | release-1.0 |
+| setup and hold, SS, TT and FF, both modes | no negative slack | partition: setup +85.2 ps at SS, hold +12.3 ps at FF; top: setup +27.8 ps at SS, hold +5.5 ps at TT and +5.9 ps at FF, +8.6 ps in shift at SS; flat across the hierarchy: setup +27.6 ps at SS, hold +5.9 ps at SS and FF, +8.6 ps in shift at SS | release-1.0 |
+| `core_clk` insertion delay | 600 ps at most | 463.4 ps mean and 534.1 ps latest at SS, 281.2 ps and 309.6 ps at FF, extracted (targets); partition alone 179.4 ps at SS | release-1.0 |
+| skew across the block | 100 ps at most | 60.4 ps at SS, 38.3 ps at FF, extracted (clock report) | release-1.0 |
+| `cfg_clk` against `core_clk` | 100 ps at most | +69.0 ps at SS, +14.7 ps at FF, mean arrivals (targets) | release-1.0 |
+| flip-flops behind the regional gates | 80% at least | 94.1% (27,868 of 29,631), `scripts/targets.tcl` | release-1.0 |
+| SLVT share | 35% of cells at most | 0 of 145,138 cells | release-1.0 |
+| static IR drop | 1% per rail and level, 2% added | partition 0.13% and 0.12%; top 0.58% on VDD and 0.56% on VSS; added 0.71% and 0.68% | release-1.0 |
+| die area (goal) | 7,000 and 46,000 um2 | partition 6,954.1 um2, top 45,854 um2 | release-1.0 |
+| partition utilization | 58% | 58% placed, 59.6% routed | release-1.0 |
+| channels between partitions | 12 um at most | 6.05 um | release-1.0 |
+| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | release-1.0 |
+| power at TT, workload | none | top 167.3 mW, of it each partition 14.46 mW | release-1.0 |
+
+### Closed
+
+- Port buffers: every connected port of the top has a buffer at its pin (1,421), placed in
+  the floorplan stage; `electrical` passes.
+- Hold in shift mode: repaired in its own stage before routing, and the last endpoints
+  (19 hold buffers on the AXI inputs) by the scripted ECO stage on the routed database.
+- Static drop of the top: 0.58% against the top's 1% (it was 1.48%), from a grid sized on
+  the SRAMs' current.
+- Setup margin: one reset-mask flip-flop per cluster; +27.8 ps at sign-off.
+- The clock trunk: region table at SS and FF, the sixteen gate-enable checks, `cfg_clk`
+  against `core_clk`; the clock stage now moves a register that the tree builder left on a
+  branch net to a leaf (one on this design).
+- Hand-off: `make handoff` builds the views with their manifest (integration notes).
+
+### Open and noticed
+
+- No check is waived and nothing is pending. The top's worst setup path, +27.8 ps, is an
+  input copy valid into a gate-enable register through five gates, the last an OR5x1 with
+  a 117.5 ps output slew; it was not worked on further.
+- The partition's back end does not always repeat: release-1.0 gave backend-port-4's
+  figures (+85.2 ps setup, +12.3 ps hold), while backend-port-5, on the same flow, gave
+  +79.6 ps and +11.6 ps, first differing at its routing stage; the cause was not looked
+  for.
+- The SRAM has a typical view only, so the views that contain it, power and the drop are
+  estimates (the hand-off manifest marks them).
 
 ## RTL freeze
 
@@ -106,9 +129,10 @@ cases in `make flat-timing-bad`), and the targets that the command does not meas
 `make final-port`, `make cts-top`, `make route-top`, `make eco-top` and `make final-top`.
 Each stage's thread count is pinned in the Makefile (8 by default; the top's clock and
 shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored,
-so that a rerun repeats. After `make signoff`, `make handoff` collects the hand-off views
-into `build/handoff` with a manifest (the integration notes list them). The partition's
-back end from its clock stage took about 40 minutes on 8 threads (backend-port-4). The
-top took about 20 minutes from its floorplan through placement and scan, 13 for its clock
-and shift-hold stages, and 62 for routing, 37 of them in detailed routing (backend-top-3);
-its full sign-off run took 43 minutes (backend-top-2).
+so that a rerun repeats (the partition once gave different figures on the same flow; see
+Open and noticed). After `make signoff`, `make handoff` collects the hand-off views
+into `build/handoff` with a manifest (the integration notes list them). The
+whole `make -k signoff` from an empty build folder took 2 hours 57 minutes (release-1.0,
+with other runs sharing the machine): the partition to GDS and its sign-off run first,
+then the top through its two ECO sessions to GDS, its sign-off run (about 30 minutes) and
+the scripts.
