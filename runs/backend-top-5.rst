@@ -66,9 +66,10 @@ In all three the ECO also cleared the wires of every net beside a new cell (226 
 nets), which backend-top-4's ECO had done without harm. A fourth run, by make, with those
 wires left alone, started its first iteration with 143 violations in place of 441 and
 stopped at the same pin in the same iteration, and so did make's second session with the
-pin on the avoid list. A diagnostic session (the repair and legalization of the ECO, then the cells around
-the pin printed) showed that the nearest new cell stood 29 um from the pin's cell, so no
-new cell took its access; the padding rested on a wrong guess and was removed.
+pin on the avoid list. A diagnostic session (the repair and legalization of the ECO, then
+the cells around the pin printed) showed that the nearest new cell stood 29 um from the
+pin's cell, so no new cell took its access; the padding rested on a wrong guess and was
+removed.
 
 The fix that routed follows the closing notes of ``signoff help closing`` (an ECO's
 detailed route can stop on nets it did not touch; clear those nets' wires too and route

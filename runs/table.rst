@@ -244,7 +244,7 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 81.2% of the core, macros included
    * - backend-top-5
      - ``maradi_opn``
-     - every port buffered; routed, shift ECO routed on its second session, GDS; sign-off failed on one register's clock slew (72 ps at TT)
+     - every port buffered; routed, shift ECO routed once the avoid list's cells lost their wires, GDS; sign-off failed on one register's clock slew (72 ps at TT)
      - +67.5 (sign-off)
      - 0
      - +5.4 at FF (sign-off)

@@ -134,5 +134,5 @@ Open and noticed). After `make signoff`, `make handoff` collects the hand-off vi
 into `build/handoff` with a manifest (the integration notes list them). The
 whole `make -k signoff` from an empty build folder took 2 hours 57 minutes (release-1.0,
 with other runs sharing the machine): the partition to GDS and its sign-off run first,
-then the top through its two ECO sessions to GDS, its sign-off run (about 30 minutes) and
+then the top through its shift and functional ECO stages to GDS, its sign-off run (about 30 minutes) and
 the scripts.
