@@ -23,7 +23,8 @@ file list and run records. Its record is `runs/release-1.0.rst`, and the recorde
 are in `runs/signoff.csv`. The project's own scripts passed on the same databases: flat
 timing in both modes at SS and FF, the targets, the clock and gate-enable reports, scan
 shift through all fourteen chains of the final netlists, the four-state reset check and the
-pin order, each with its bad case failing.
+pin order; the flat-timing, targets, gate-enable, four-state, pin-order and hand-off
+scripts each also saw their bad case fail in that run.
 
 | target | limit | measured | run |
 |---|---|---|---|
