@@ -213,3 +213,7 @@ xcheck:
 		echo "XCHECK-FAIL xcheck passed the bad case"; exit 1; fi
 	grep -m 1 'XCHECK-FAIL cycle [0-9]*: rf_write_c1_valid is unknown' $(XCHECK_OUT)/bad.log
 	@echo "xcheck: bad case failed as expected"
+
+# RELEASE 1.1
+# Last, since its rules use the design lists and stages above.
+include flow/eco.mk

@@ -3,7 +3,8 @@ Maradi-OPN interface
 
 This note gives everything that is seen at the ports and registers of ``maradi_opn``
 and of its partition ``opn_port``, cycle by cycle, so that a testbench or a reference
-model can be written from it alone. Cycle ``n`` is the time between rising edges ``n``
+model can be written from it alone. It describes release 1.1. Release 1.0 differs only in
+bit 0 of ``CTRL``, as the section Releases says. Cycle ``n`` is the time between rising edges ``n``
 and ``n+1`` of ``core_clk``. A value "in cycle n" is driven after edge ``n`` and sampled
 at edge ``n+1``. ``N`` is a cluster number from 0 to 3 and ``k`` a lane or bank number,
 0 or 1. Multi-lane buses pack lane ``k`` at bits ``[k*W +: W]``.
@@ -102,11 +103,13 @@ Copy input
 A copy is presented on lane k with ``copy_cN_valid[k]`` high for one cycle. Both lanes may
 carry a copy in the same cycle. The following rules bind the cluster.
 
-- **Lookahead.** ``copy_cN_lookahead`` is high in cycle ``n-1`` for every cycle ``n`` in
-  which either ``copy_cN_valid`` bit is high. It may also be high in other cycles. A copy
-  whose lookahead was low in the cycle before meets a closed clock gate unless the
-  partition was already running. Such a copy is then lost and sets ``ERROR.gate_cN``.
-  A copy whose gate happened to be open is accepted normally.
+- **Lookahead.** Once software has set ``CTRL.gating_enable``, ``copy_cN_lookahead`` is
+  high in cycle ``n-1`` for every cycle ``n`` in which either ``copy_cN_valid`` bit is high.
+  It may also be high in other cycles. With gating enabled, a copy whose lookahead was low
+  in the cycle before meets a closed clock gate unless the partition was already running.
+  Such a copy is then lost and sets ``ERROR.gate_cN``. A copy whose gate happened to be open
+  is accepted normally. While ``gating_enable`` is 0 every gate is held open, so the
+  lookahead is not needed and every copy is accepted as if its gate were open.
 - **Credits.** The cluster keeps a counter of send-queue credits for each remote cluster.
   It is zero while ``core_rst_n`` is asserted and counts up by one for every pulse on
   ``credit_cN_return[r-1]``. A copy to cluster ``N XOR r`` spends one credit. Two copies to
@@ -195,8 +198,9 @@ domain and are read and written across the synchronous crossing.
 ======= ============ ====== ======================================================================
 address name         side   bits
 ======= ============ ====== ======================================================================
-0x00    ``CTRL``     cfg    RW. bit 0 ``gate_override`` (every regional gate held open), bit 1
-                            ``count_enable`` (link counters count). Both 0 after ``cfg_rst_n``.
+0x00    ``CTRL``     cfg    RW. bit 0 ``gating_enable`` (the regional gates follow the
+                            lookahead; 0 holds every gate open), bit 1 ``count_enable``
+                            (link counters count). Both 0 after ``cfg_rst_n``.
 0x04    ``SNAPSHOT`` core   WO, reads as 0. A write copies all twelve link counters into their
                             snapshot registers in one ``core_clk`` cycle.
 0x08    ``ERROR``    core   RW1C. bits 3:0 ``dest_cN`` (copy to its own cluster), bits 7:4
@@ -243,7 +247,10 @@ rising edge of ``core_clk``.
 - **Control bits.** A ``CTRL`` write that takes effect at ``cfg_clk`` edge ``m+2``, which is
   also ``core_clk`` edge ``c``, is first seen by the core domain at edge ``c+1``. A copy held in
   L1 in cycle ``c`` is counted under the new ``count_enable``. The gate enable registers take
-  the new ``gate_override`` at edge ``c+1``, so the gates follow it from edge ``c+2``.
+  the new ``gating_enable`` at edge ``c+1``, so the gates follow it from edge ``c+2``. After a
+  write of 1, a copy presented in cycle ``c+1`` or later needs its lookahead. After a write
+  of 0, every enable register is 1 from edge ``c+1``, so a copy presented in cycle ``c+1``
+  or later meets an open gate.
 
 Resets
 ------
@@ -274,6 +281,34 @@ register block out of reset         ``cfg_clk`` edge ``f+2``, where ``f`` is the
   by the same reset and must be out of reset by cycle ``e+4``, so that they count every initial
   credit. A cluster that is reset while the block is not must not send until the block has
   been reset too.
-- A cfg reset clears ``CTRL`` and the AXI state. It leaves the core domain running, and the
-  gates then behave as with ``gate_override`` at 0.
+- A cfg reset clears ``CTRL`` and the AXI state. It leaves the core domain running, and
+  every gate is then held open, as with ``gating_enable`` at 0. When ``cfg_rst_n`` falls in
+  ``cfg_clk`` cycle ``a``, ``CTRL`` is cleared at ``cfg_clk`` edge ``a+2`` (the synchronizer
+  and one stage), which is also ``core_clk`` edge ``c``. The enable registers are 1 from edge
+  ``c+1`` and every gate is open from edge ``c+2``. Until then the gates follow the
+  lookahead as before, so a cluster that keeps to the lookahead rule loses no copy.
+  Software sets ``gating_enable`` again after the reset.
 - With only ``core_rst_n`` asserted, the register block keeps running.
+
+Releases
+--------
+
+Release 1.1 changes the sense of ``CTRL`` bit 0 and nothing else. Its address, reset value
+and read are those of release 1.0.
+
+=================== ===================================== =====================================
+item                release 1.0                           release 1.1
+=================== ===================================== =====================================
+``CTRL`` bit 0      ``gate_override``, 1 holds every      ``gating_enable``, 0 holds every
+                    gate open                             gate open
+after ``cfg_rst_n`` 0, the gates follow the lookahead     0, every gate is held open
+software step       none, gating is on from reset         write 1 to bit 0 once the clusters'
+                                                          lookahead is up
+a write of 0x2      gates follow the lookahead            gates stay open
+=================== ===================================== =====================================
+
+In both releases the gates follow the new bit from edge ``c+2`` after the write (Register
+block, control bits), every gate is held open through a core reset and in scan shift
+(``test_mode`` at 1), and a copy that meets a closed gate is lost and sets ``ERROR.gate_cN``.
+With bit 0 at 0, a release 1.1 block behaves as a release 1.0 block with ``gate_override``
+at 1, and with bit 0 at 1 as one with ``gate_override`` at 0.
