@@ -34,3 +34,108 @@ $(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/patched.sha FORCE
 $(ECO_DIR)/synth/maradi_opn.v: $(ECO_DIR)/synth/inputs.sha
 	DESIGN=maradi_opn OUT_DIR=$(@D) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/lib/synth.tcl
 	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(@D)/stat.txt
+
+# RELEASE 1.0 PROOF
+# The ECO edits the released database, so the rebuilt final DEFs of both
+# levels must equal those of the release run before it starts. The record
+# also holds every stage's summary, so that a difference is traced to the
+# first stage where the figures part.
+RELEASE_RECORD := flow/release-1.0.figures
+RELEASE_DEFS := build/opn_port/final/opn_port.def build/maradi_opn/final/maradi_opn.def
+
+.PHONY: release-proof release-proof-bad
+release-proof: $(ECO_DIR)/release-proof.txt
+
+build/opn_port/final/opn_port.def: build/opn_port/final/opn_port.odb
+	@test -s $@
+
+build/maradi_opn/final/maradi_opn.def: build/maradi_opn/final/maradi_opn.odb
+	@test -s $@
+
+$(ECO_DIR)/release-proof.txt: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
+	@mkdir -p $(@D)
+	python3 scripts/release_proof.py check $(RELEASE_RECORD) build > $@.out 2>&1 || { cat $@.out; rm -f $@.out; exit 1; }
+	@mv $@.out $@
+	@cat $@
+
+# The bad case reads a copy of the top's build in which one cell of the
+# final DEF has moved by one site and the routing stage's setup figure
+# differs. It must fail on the top and name the routing stage.
+RELEASE_BAD := $(ECO_DIR)/release-proof-bad
+release-proof-bad: $(ECO_DIR)/release-proof.txt
+	rm -rf $(RELEASE_BAD)
+	mkdir -p $(RELEASE_BAD)/maradi_opn/final
+	ln -s $(abspath build/opn_port) $(RELEASE_BAD)/opn_port
+	for log in build/maradi_opn/*.log; do ln -s $(abspath $$log) $(RELEASE_BAD)/maradi_opn/; done
+	rm $(RELEASE_BAD)/maradi_opn/route.log
+	sed -E '0,/^route (SS|FF): setup wns/s/(^route (SS|FF): setup wns )([0-9.-]+)/\1999.9/' build/maradi_opn/route.log \
+		> $(RELEASE_BAD)/maradi_opn/route.log
+	awk '!done && /^- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-3) += 54; done = 1 } { print }' build/maradi_opn/final/maradi_opn.def \
+		> $(RELEASE_BAD)/maradi_opn/final/maradi_opn.def
+	if python3 scripts/release_proof.py check $(RELEASE_RECORD) $(RELEASE_BAD) > $(RELEASE_BAD).log 2>&1; then \
+		echo "RELEASE-FAIL release_proof.py passed a changed DEF"; exit 1; fi
+	grep '^RELEASE-FAIL maradi_opn: first differing stage route$$' $(RELEASE_BAD).log
+	@echo "release_proof: bad case failed as expected"
+
+# GATING ENABLE ECO
+# flow/maradi_opn/gating_enable_eco.tcl edits the released final database,
+# and the final stage of flow/lib/final.tcl refills, extracts and writes the
+# views of the result into $(ECO_DIR)/final.
+.PHONY: eco-release
+eco-release: $(ECO_DIR)/final/maradi_opn.gds
+
+$(ECO_DIR)/eco.sha $(ECO_DIR)/eco.odb: private override THREADS = 12
+$(ECO_DIR)/final.sha $(ECO_DIR)/final/maradi_opn.odb: private override THREADS = 8
+
+$(ECO_DIR)/eco.sha: FORCE
+	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
+		flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
+
+$(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/release-proof.txt $(ECO_DIR)/eco.sha $(ICG_LIBERTY)
+	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
+	$(call sdc_clean,$(ECO_DIR)/eco.log)
+	@cat $(ECO_DIR)/gating_enable_eco.txt
+
+$(ECO_DIR)/final.sha: FORCE
+	$(call stamp,$(BACKEND_LIB) flow/lib/final.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
+		constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
+
+$(ECO_DIR)/final/maradi_opn.odb: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.sha
+	DESIGN=maradi_opn INPUT_DB=$< OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(ECO_DIR)/final.log flow/lib/final.tcl > /dev/null
+	$(call sdc_clean,$(ECO_DIR)/final.log)
+	@grep -E '^final (SS|FF|cells)' $(ECO_DIR)/final.log
+
+$(ECO_DIR)/final/maradi_opn.def $(ECO_DIR)/final/maradi_opn.v $(ECO_DIR)/final/maradi_opn_ss.spef \
+		$(ECO_DIR)/final/maradi_opn_ff.spef: $(ECO_DIR)/final/maradi_opn.odb
+	@test -s $@
+
+# STREAM
+# As for release 1.0 (flow/backend.mk): the partition's GDS is merged, the
+# register file stays an empty cell, and any warning fails the stream.
+ECO_MACRO_LEFS := $(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef
+
+$(ECO_DIR)/final/klayout.lyt: $(ECO_DIR)/final/maradi_opn.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(CELL_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(ECO_MACRO_LEFS) --reference-dir $(@D)
+
+$(ECO_DIR)/final/maradi_opn.gds: $(ECO_DIR)/final/maradi_opn.odb $(ECO_DIR)/final/klayout.lyt build/opn_port/final/opn_port.gds
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=maradi_opn -rd in_def=$(@D)/maradi_opn.def \
+		-rd tech_file=$(@D)/klayout.lyt -rd layer_map= -rd seal_file= \
+		-rd in_files="$(foreach vt,$(CELL_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/opn_port/final/opn_port.gds" \
+		-rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/stream.log 2>&1 || { tail -20 $(ECO_DIR)/stream.log; rm -f $@; exit 1; }
+	@if grep -i -E 'error|warning' $(ECO_DIR)/stream.log | grep -v 'DEF UNITS does not match reader DBU' \
+		| grep -v -E "LEF Cell 'fakeregfile_64x64' ignored. Matches GDS_ALLOW_EMPTY"; then \
+		echo "FLOW-FAIL stream of $@ has errors or warnings"; rm -f $@; exit 1; fi
+
+# SIGN-OFF OF RELEASE 1.1
+# After both levels of release 1.0, whose databases the ECO starts from and
+# whose partition it keeps. make -k signoff RECORD="--record --release"
+# gives every configuration the release bars.
+.PHONY: signoff-eco
+signoff-eco: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v | signoff-top
+	signoff run signoff/maradi_opn_eco.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn_eco
+
+signoff: release-proof release-proof-bad signoff-eco
