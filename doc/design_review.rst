@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the requirements and the
-plan, and who worked concrete cases through it. A second reading of the plan added the cases
-from DR-14 on. Each row gives the failing case, its severity, what was done and the test or
+Before design work the plan was read against the requirements alone: concrete cases were
+worked through it step by step and its budgets were recomputed. A second reading of the plan
+added the cases from DR-14 on, and a reading of the plan's release 1.1 section against the
+released project added DR-19 to DR-23. Each row gives the failing case, its severity, what was done and the test or
 run that covers it. Bench runs are named by their plusargs (``test=isolated``), and sign-off
 checks by their name in the sign-off report.
 
@@ -145,10 +146,57 @@ checks by their name in the sign-off report.
      - The sign-off power check adds each hardened block's power from its own run at the top,
        which is its default, so the partitions' current loads the top's grid. The 1% limit
        stands.
-     - The top's ``ir`` check in the full sign-off run (not yet run).
+     - The top's ``ir`` check in the full sign-off run (release-1.0: 0.58% on VDD, 0.56% on
+       VSS, with the partitions' power).
    * - DR-18
      - The bit order of ``credit_cN_return`` had two readings that differ for clusters 1 to 3.
        A swap is hidden by balanced traffic and by cluster 0.
      - high
      - Bit ``r-1`` carries the credit for cluster ``N XOR r``, stated in the port table.
      - ``test=blocked_link`` blocks one remote receiver from every cluster in turn.
+   * - DR-19
+     - Release 1.1 first kept ``gate_override`` and made it 1 after reset. ``CTRL`` has no
+       write strobes, so software that starts the counters by writing 0x2 also cleared the
+       override, and from the second core edge after it a copy without its lookahead was lost.
+     - high
+     - Bit 0 becomes ``gating_enable``, 0 after ``cfg_rst_n`` with every gate held open, so the
+       safe state is the reset state and only a write of 1 hands the gates to the lookahead.
+     - Release 1.1 bench: copies without their lookahead into idle ports after reset and after
+       a ``CTRL`` write of 0x2 are accepted with no error bit; with ``gating_enable`` set the
+       release 1.0 gating is seen, from the specified edge.
+   * - DR-20
+     - ``[frozen]`` compares the ECO only with the database that ``make signoff`` rebuilds, and
+       the partition's back end has not always repeated, so a release 1.1 that differs from
+       the released database beyond the ECO's cells would pass.
+     - high
+     - The SHA-256 of both levels' final DEFs and every stage's summary lines from a rebuild of
+       the release-1.0 commit are committed. make stops before the ECO when a rebuilt DEF
+       differs, naming the level and the first stage whose figures differ.
+     - ``make release-proof`` in the clean ``make signoff`` of release 1.1, and
+       ``make release-proof-bad``, in which a changed DEF must fail and name its stage.
+   * - DR-21
+     - The final stage fills every gap and the top's core is 81% used, so an ECO that locks
+       every existing instance cannot legalize a new cell.
+     - medium
+     - The ECO removes the fillers of one run beside the loads, places its inverter there and
+       routes the touched nets, and the final stage refills every gap before extraction and
+       streaming.
+     - The ECO configuration's ``placement``, ``frozen``, ``routing``, ``drc`` and ``lvs``
+       checks.
+   * - DR-22
+     - Flat timing, the targets, the clock and gate-enable reports, scan shift, the four-state
+       check and ``make handoff`` read the release-1.0 database or ``rtl/``, so release 1.1
+       would be signed off without them and shipped as release 1.0's GDS.
+     - high
+     - Each takes its database, netlist and design list as make variables that default to
+       release 1.0's. ``make signoff`` runs them on the ECO, and ``make handoff`` builds
+       release 1.1's views from the ECO's database.
+     - The clean ``make signoff`` and ``make handoff`` of release 1.1.
+   * - DR-23
+     - The interface and the integration notes gave ``CTRL`` as 0 after reset with gating on,
+       and nothing told software to enable gating.
+     - medium
+     - The interface, the specification and the integration notes describe both releases
+       where they differ: the bit, its reset value, the software step, when the gates follow
+       it, and the power with the gates held open and gated.
+     - The release 1.1 bench, written from the interface's release 1.1 text.

@@ -27,9 +27,11 @@ Clusters
   edge at which the block samples ``core_rst_n`` high). A cluster that is reset on its own
   must not send again until the block has been reset too, since its counters would no longer
   match the block's queues.
-- **Lookahead.** ``copy_cN_lookahead`` must be high in the cycle before every cycle with a copy
-  valid. A copy without it may be lost, and sets ``ERROR.gate_cN``. A lost copy never returns
-  its credit, so its cluster holds one credit fewer on that link until the next core reset.
+- **Lookahead.** Once gating is enabled, ``copy_cN_lookahead`` must be high in the cycle
+  before every cycle with a copy valid. A copy without it may then be lost, and sets
+  ``ERROR.gate_cN``. A lost copy never returns its credit, so its cluster holds one credit
+  fewer on that link until the next core reset. Before gating is enabled the lookahead is not
+  needed (release 1.1, below).
 - **Depth.** The clusters never need ``LINK_DEPTH``, since they learn it from the initial
   credits. It is readable in ``PARAM`` for software.
 
@@ -82,6 +84,20 @@ Supplies and static drop
 - The grid was sized from the current (specification, Supplies): each SRAM draws about
   14.5 mA from an outline 8.4 um wide, which set the M7 pitch and the SRAMs' own M5 straps.
 
+Gating bring-up
+---------------
+
+Release 1.1 holds every regional gate open from ``cfg_rst_n`` until software writes 1 to
+``CTRL`` bit 0 (``gating_enable``), so no copy depends on the clusters' lookahead before
+software has brought it up. The step is one ``CTRL`` write of 0x1, or 0x3 with the counters
+on. The gates follow the lookahead from the second ``core_clk`` edge after the edge at which
+the write takes effect. Any other ``CTRL`` write that leaves bit 0 at 0, such as 0x2, keeps
+the gates open. A cfg reset clears the bit again.
+
+In release 1.0 the same bit was ``gate_override``: 0 after reset with gating on, and 1 held
+every gate open. Software written for release 1.0 that never set the bit therefore runs a
+release 1.1 block with its gates held open, which costs clock power but loses no copy.
+
 Hand-off
 --------
 
@@ -103,7 +119,8 @@ Resets
 - During a core reset the block drives no credit, wakeup or register-file write, and ignores
   copies. Copies in flight and landed but unwritten are lost.
 - During a cfg reset alone, traffic continues. The register block answers nothing, and
-  ``CTRL`` returns to 0 (gating on, counters stopped).
+  ``CTRL`` returns to 0: counters stopped, and in release 1.1 every gate held open (in
+  release 1.0, gating on). Software enables gating again after the reset.
 - During a core reset alone, the register block answers SLVERR to the core registers.
 
 Scan

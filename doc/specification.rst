@@ -188,7 +188,7 @@ Left out
 - A receiver's third inbound link and a sender's other two relations carry no traffic.
   The senders use links 0 and 2, so the round robin steps over an idle link.
 - The own-cluster drop, ``dest_error``, the register block, the link counters,
-  ``cfg_clk`` with its reset, scan and ``gate_override`` are left out.
+  ``cfg_clk`` with its reset, scan and ``CTRL`` bit 0 (either release) are left out.
 - A bank is modelled as its entry count, the read in flight and the prefetch, without SRAM
   addresses or tag arrays.
 - ``pipeline_collision`` holds one entry per bank and is otherwise the full pipeline model.
@@ -331,7 +331,7 @@ C1 credit toward N           the sender's counter, one edge later
 landing credit toward N      the partition's counter (ahead of LC1)
 ``busy`` of partition N      every later stage, while anything is in flight
 reset                        the partition's reset stage
-``gate_override``            everything
+``gating_enable`` at 0       everything (release 1.0: ``gate_override`` at 1)
 ============================ ==============================================================
 
 ============================ ==============================================================
@@ -340,7 +340,7 @@ term, landing buffer N       opens the edge for
 ``busy`` of partition N      the landing write, one cycle after R2's inbound queue fills
 ``busy`` of landing buffer N drains, prefetch, register-file write, landing credit
 reset                        the buffer's reset stage
-``gate_override``            everything
+``gating_enable`` at 0       everything (release 1.0: ``gate_override`` at 1)
 ============================ ==============================================================
 
 Each gate's enable register is timed to the gate's enable pin like any other path, with the
