@@ -139,3 +139,23 @@ signoff-eco: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v | sig
 	signoff run signoff/maradi_opn_eco.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn_eco
 
 signoff: release-proof release-proof-bad signoff-eco
+
+# THE CHANGED PATHS
+# CTRL bit 0's register to the eight enable registers, and each mode's worst
+# slack, on both releases' final databases.
+GATING_REPORTS := $(foreach dir,build/maradi_opn/final $(ECO_DIR)/final,$(foreach mode,func shift,$(dir)/gating_paths.$(mode).rpt))
+.PHONY: gating-paths
+gating-paths: $(GATING_REPORTS)
+
+$(GATING_REPORTS): %.rpt: $$(dir $$*)maradi_opn.odb flow/maradi_opn/gating_enable_report.tcl $(ICG_LIBERTY)
+	FINAL_DIR=$(patsubst %/,%,$(dir $*)) MODE=$(subst .,,$(suffix $*)) REPORT=$@ THREADS=2 \
+		openroad -no_init -no_splash -threads 2 -exit -log $*.log flow/maradi_opn/gating_enable_report.tcl > /dev/null
+	@cat $@
+
+# CI
+# The ECO configuration's lock, design and bench checks on the patched copy.
+.PHONY: bench-maradi_opn_eco
+bench-maradi_opn_eco: $(ECO_SRC)/patched.sha
+	signoff run signoff/maradi_opn_eco.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/maradi_opn_eco.ci
+
+ci: bench-maradi_opn_eco
