@@ -531,3 +531,40 @@ For the chip, each M7 pin is a supply pin: the chip's grid must reach every one 
 VDD and VSS in pairs 5.4 um apart across the whole die, and the block's budget of 1% is
 met only with each pin at the supply. The drop in the chip's own grid up to the pins is the
 chip's share.
+
+Release 1.1
+-----------
+
+Release 1.1 makes the regional gates' safe state the reset state. ``CTRL`` bit 0 becomes
+``gating_enable``: 0 after ``cfg_rst_n`` holds every gate open, and software sets it once the
+clusters' lookahead has been brought up (interface note, Releases). In the RTL the register,
+its address, reset value and read are unchanged, and the gate-enable logic takes the bit
+inverted (``held_open`` in ``opn_gate_control``). Nothing else changes: ports, latencies,
+counters, ``ERROR``, resets and scan.
+
+The change is made as an ECO on the signed-off release-1.0 database, so that the released
+layout stays the start of every later change:
+
+- ``rtl/`` and ``tb/`` stay as released. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to
+  a copy in ``build/maradi_opn_eco/src``, which ``designs/maradi_opn_eco.json`` lists. The
+  patched RTL is synthesized only for equivalence.
+- make first proves that the rebuilt release-1.0 databases are the released ones: the final
+  DEFs of both levels must have the SHA-256 of ``flow/release-1.0.figures``, or make stops
+  and names the first stage whose figures differ.
+- ``flow/maradi_opn/gating_enable_eco.tcl`` finds the loads of the bit's register whose whole
+  fan-out ends at the eight gate-enable registers, inserts one inverter between the register
+  and those loads, and places it on sites freed from a run of fillers at the loads' median
+  position. The register's own feedback, its read and its scan path keep the register's
+  output. Only the two nets whose pins changed are routed again, and the final stage then
+  refills every gap, extracts and streams the result.
+- The block has no spare cells, so this is not a metal-only change: the inverter uses the
+  base layers at its own sites.
+- The partition is not touched. Its database and views are release 1.0's.
+- The ECO's sign-off configuration keeps the ports, pins, pin order, outline, clock tree
+  and the placement of every start cell but the fillers that it removes, and bounds the
+  cells added, removed and moved and the nets routed again.
+
+The changed paths run from the bit's register on ``cfg_clk`` to the eight enable registers on
+``core_clk``, in the synchronous crossing. The inverter sits on the bit's own branch, ahead of the gates
+where the branch joins the wake terms, so it adds no cell to the top's worst setup path (a
+copy valid into ``u_gate_control.port_enable[3]``).

@@ -159,3 +159,10 @@ bench-maradi_opn_eco: $(ECO_SRC)/patched.sha
 	signoff run signoff/maradi_opn_eco.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/maradi_opn_eco.ci
 
 ci: bench-maradi_opn_eco
+
+# POWER WITH THE GATES HELD OPEN
+# The sign-off power check on the ECO's database, with the workload left
+# at gating_enable 0. The gated figure is the ECO's own sign-off run's.
+.PHONY: power-gates-open
+power-gates-open: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v
+	signoff run signoff/maradi_opn_eco_open.toml -j 6 --only power --out $(SIGNOFF_OUT)/maradi_opn_eco_open
