@@ -202,14 +202,18 @@ scan-shift-bad-opn_port scan-shift-bad-maradi_opn: scan-shift-bad-%: scan-shift-
 	@echo "scan_shift: bad case of $* failed as expected"
 
 # FOUR-STATE RESET CHECK
-# The bad case keeps one landing-buffer register unknown through the reset, and
-# must fail on the register-file write valid that it drives.
-XCHECK_OUT ?= build/xcheck
+# On the RTL of the release's design list (TOP_DESIGN, flow/top.mk), which
+# for a patched release is made from its rules. The bad case keeps one
+# landing-buffer register unknown through the reset, and must fail on the
+# register-file write valid that it drives.
+XCHECK_OUT ?= $(RELEASE_OUT)/xcheck
+XCHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+XCHECK_RUN = XCHECK_OUT=$(XCHECK_OUT) XCHECK_DESIGN=$(TOP_DESIGN) tests/xcheck/run.sh
 .PHONY: xcheck
-xcheck:
+xcheck: $(TOP_DESIGN) $(XCHECK_RTL)
 	mkdir -p $(XCHECK_OUT)
-	XCHECK_OUT=$(XCHECK_OUT) tests/xcheck/run.sh
-	if XCHECK_OUT=$(XCHECK_OUT) tests/xcheck/run.sh --bad > $(XCHECK_OUT)/bad.log 2>&1; then \
+	$(XCHECK_RUN)
+	if $(XCHECK_RUN) --bad > $(XCHECK_OUT)/bad.log 2>&1; then \
 		echo "XCHECK-FAIL xcheck passed the bad case"; exit 1; fi
 	grep -m 1 'XCHECK-FAIL cycle [0-9]*: rf_write_c1_valid is unknown' $(XCHECK_OUT)/bad.log
 	@echo "xcheck: bad case failed as expected"

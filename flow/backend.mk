@@ -47,8 +47,10 @@ build/%/route.odb: build/%/hold.odb build/%/route.sha
 # express, so the rules are made for each design: $(1) is the design, $(2)
 # the GDS of its hardened blocks, $(3) a pattern of cells that have no GDS
 # (the kit's register-file model), which stay empty in the stream, and $(4)
-# the LEF files of the macros, which the DEF names, and $(5) the stage whose
-# database the final stage reads (route where empty).
+# the LEF files of the macros, which the DEF names, $(5) the stage whose
+# database the final stage reads (route where empty), and $(6) and $(7) the
+# final folder whose clock is reported and the folder of that report's log
+# (build/$(1)/final and build/$(1) where empty).
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_VTS := R L SL
 
@@ -82,8 +84,10 @@ build/$(1)/final/$(1).v: build/$(1)/final/$(1).odb
 	@test -s $$@
 
 # CLOCK REPORT
-build/$(1)/final/core_clk.clock.rpt: build/$(1)/final/$(1).odb scripts/clock_report.tcl
-	DESIGN=$(1) $$(OPENROAD) -log build/$(1)/clock_report.log scripts/clock_report.tcl > /dev/null
+$(or $(6),build/$(1)/final)/core_clk.clock.rpt: $(or $(6),build/$(1)/final)/$(1).odb scripts/clock_report.tcl \
+		scripts/clock_report_final.tcl
+	@mkdir -p $(or $(7),build/$(1))
+	DESIGN=$(1) FINAL_DIR=$$(@D) $$(OPENROAD) -log $(or $(7),build/$(1))/clock_report.log scripts/clock_report_final.tcl > /dev/null
 	@cat $$@
 
 # LAYOUT PICTURE

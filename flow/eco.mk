@@ -62,7 +62,7 @@ $(ECO_DIR)/release-proof.txt: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_
 # final DEF has moved by one site and the routing stage's setup figure
 # differs. It must fail on the top and name the routing stage.
 RELEASE_BAD := $(ECO_DIR)/release-proof-bad
-release-proof-bad: $(ECO_DIR)/release-proof.txt
+release-proof-bad: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
 	rm -rf $(RELEASE_BAD)
 	mkdir -p $(RELEASE_BAD)/maradi_opn/final
 	ln -s $(abspath build/opn_port) $(RELEASE_BAD)/opn_port

@@ -4,11 +4,12 @@
 # netlist, each copy with its own SPEF, at SS and FF in both modes. They run
 # in OpenSTA's sta, because OpenROAD flattens the netlist into its database
 # and read_spef -path needs the copies kept as instances.
-# Other inputs, such as a sign-off run's layout/final.v and
-# parasitics/SS.spef, are named by FLAT_TOP_NETLIST, FLAT_TOP_SPEF,
-# FLAT_PORT_NETLIST and FLAT_PORT_SPEF in the environment.
-FLAT_DIR ?= build/maradi_opn/flat
-FLAT_TOP_DIR ?= build/maradi_opn/final
+# The top is the release's (TOP_FINAL, flow/top.mk). Other inputs, such as
+# a sign-off run's layout/final.v and parasitics/SS.spef, are named by
+# FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PORT_NETLIST and FLAT_PORT_SPEF in
+# the environment.
+FLAT_DIR ?= $(TOP_CHECK_DIR)/flat
+FLAT_TOP_DIR ?= $(TOP_FINAL)
 FLAT_PORT_DIR ?= build/opn_port/final
 FLAT_THREADS := 2
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift

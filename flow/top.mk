@@ -1,3 +1,27 @@
+# RELEASES
+# The project's checks and the hand-off read one release of the top: its
+# final folder, design list and sign-off run, release 1.0's unless set. The
+# partition is release 1.0's in every release. Release 1.0's outputs keep
+# their paths under build; those of another release take the same paths
+# under the folder that holds its final folder, so that no release
+# overwrites another's.
+TOP_FINAL ?= build/maradi_opn/final
+TOP_DESIGN ?= designs/maradi_opn.json
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/maradi_opn
+ifeq ($(TOP_FINAL),build/maradi_opn/final)
+RELEASE_OUT ?= build
+else
+RELEASE_OUT ?= $(patsubst %/,%,$(dir $(TOP_FINAL)))
+endif
+
+# Logs and work folders of the top's checks
+TOP_CHECK_DIR := $(RELEASE_OUT)/maradi_opn
+
+# Each release's settings, for make handoff and for a caller of the checks:
+#   $(MAKE) release-checks $(release_1.1)
+release_1.0 = TOP_FINAL=build/maradi_opn/final TOP_DESIGN=designs/maradi_opn.json TOP_SIGNOFF=$(SIGNOFF_OUT)/maradi_opn
+release_1.1 = TOP_FINAL=build/maradi_opn_eco/final TOP_DESIGN=designs/maradi_opn_eco.json TOP_SIGNOFF=$(SIGNOFF_OUT)/maradi_opn_eco
+
 # TOP CLOCK TREE
 # The planned trunk, the leaf trees and the partition's repair. These rules
 # take the place of the pattern rules in flow/backend.mk for the top. The
@@ -102,27 +126,34 @@ build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sh
 .PHONY: eco-top
 eco-top: build/maradi_opn/eco.odb
 
-$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco))
+$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco,$(TOP_FINAL),$(TOP_CHECK_DIR)))
+
+# Every release's final stage writes these beside its database. The rules
+# of the stage give the recipes.
+$(addprefix $(TOP_FINAL)/maradi_opn,.v .def _ss.spef _ff.spef): $(TOP_FINAL)/maradi_opn.odb
 
 .PHONY: route-top final-top clock-report-top
 route-top: build/maradi_opn/route.odb
 final-top: build/maradi_opn/final/maradi_opn.gds
-clock-report-top: build/maradi_opn/final/core_clk.clock.rpt
+clock-report-top: $(TOP_FINAL)/core_clk.clock.rpt
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition's run comes first, since the top's levels check reads it.
 # The project's own scripts follow: clock and gate-enable reports, scan shift
 # and the four-state reset check on the final netlists, flat timing and the
 # targets that the command does not measure.
-.PHONY: signoff signoff-top scan-shift-final
+.PHONY: signoff signoff-top scan-shift-final release-checks
 signoff-top: build/maradi_opn/final/maradi_opn.gds | signoff-port
 	signoff run signoff/maradi_opn.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn
 
+# The release's top netlist with the partition's, through the chains that
+# the stitching reported, which no release changes.
 .NOTPARALLEL: scan-shift-final
-scan-shift-final: build/opn_port/final/opn_port.v build/maradi_opn/final/maradi_opn.v build/opn_port/scan_chains.txt \
+scan-shift-final: build/opn_port/final/opn_port.v $(TOP_FINAL)/maradi_opn.v build/opn_port/scan_chains.txt \
 		build/maradi_opn/scan_chains.txt
-	BUILD_ROOT=$(SCAN_ROOT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh --final opn_port
-	BUILD_ROOT=$(SCAN_ROOT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh --final maradi_opn
+	BUILD_ROOT=$(SCAN_ROOT) SHIFT_OUT=$(RELEASE_OUT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh --final opn_port
+	BUILD_ROOT=$(SCAN_ROOT) SHIFT_OUT=$(RELEASE_OUT) TOP_NETLIST=$(TOP_FINAL)/maradi_opn.v SHIFT_JOBS=$(SHIFT_JOBS) \
+		scripts/scan_shift.sh --final maradi_opn
 
 # The parts run one after the other, in this order, and make -k signoff runs
 # every part even after one has failed.
@@ -130,19 +161,28 @@ scan-shift-final: build/opn_port/final/opn_port.v build/maradi_opn/final/maradi_
 signoff: signoff-port signoff-top views-top clock-report-port clock-report-top gate-enables-top gate-enables-final \
 	pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad targets targets-bad
 
+# CHECKS OF A RELEASE
+# The project's scripts on the release that TOP_FINAL, TOP_DESIGN and
+# TOP_SIGNOFF name, in this order, with their bad cases. The targets read
+# the release's sign-off run, which is not made here.
+.NOTPARALLEL: release-checks
+release-checks: clock-report-top gate-enables-final pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad \
+	targets targets-bad
+
 # HAND-OFF VIEWS OF THE TOP
 # LEF and Liberty by corner for the chip, beside the GDS, netlist and SPEF of
 # the final stage. The constraints are those in constraints/.
 .PHONY: views-top
-views-top: build/maradi_opn/final/views/maradi_opn.lef
+TOP_VIEWS := $(foreach corner,ss tt ff,$(TOP_FINAL)/views/maradi_opn_$(corner).lib)
+views-top: $(TOP_FINAL)/views/maradi_opn.lef
 
-$(foreach corner,ss tt ff,build/maradi_opn/final/views/maradi_opn_$(corner).lib): build/maradi_opn/final/views/maradi_opn_%.lib: build/maradi_opn/final/maradi_opn.odb flow/lib/handoff_views.tcl $(PORT_FINAL_VIEWS)
+$(TOP_VIEWS): $(TOP_FINAL)/views/maradi_opn_%.lib: $(TOP_FINAL)/maradi_opn.odb flow/lib/handoff_views.tcl $(PORT_FINAL_VIEWS)
 	@mkdir -p $(@D)
-	DESIGN=maradi_opn CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) -log $(@D)/$*.log flow/lib/handoff_views.tcl > /dev/null
+	DESIGN=maradi_opn CORNER=$(shell echo $* | tr a-z A-Z) FINAL_DIR=$(TOP_FINAL) $(OPENROAD) -log $(@D)/$*.log \
+		flow/lib/handoff_views.tcl > /dev/null
 	$(call sdc_clean,$(@D)/$*.log)
 
-build/maradi_opn/final/views/maradi_opn.lef: build/maradi_opn/final/views/maradi_opn_ss.lib build/maradi_opn/final/views/maradi_opn_tt.lib \
-		build/maradi_opn/final/views/maradi_opn_ff.lib
+$(TOP_FINAL)/views/maradi_opn.lef: $(TOP_VIEWS)
 	@test -s $@
 
 # CLUSTER PIN ORDERS
@@ -150,12 +190,13 @@ build/maradi_opn/final/views/maradi_opn.lef: build/maradi_opn/final/views/maradi
 # coordinates, from the final DEF, checked against the order that the
 # floorplan used. The bad case swaps two pins and must fail.
 .PHONY: pin-order-top
-pin-order-top: build/maradi_opn/final/maradi_opn.odb scripts/pin_order.py flow/cluster_pins.txt
-	python3 scripts/pin_order.py build/maradi_opn/final/maradi_opn.def flow/cluster_pins.txt build/maradi_opn/final/pin_order
-	if python3 scripts/pin_order.py build/maradi_opn/final/maradi_opn.def flow/cluster_pins.txt build/maradi_opn/pin_order_bad \
-		--swap 'copy_c0_tag[3]' 'copy_c0_tag[4]' > build/maradi_opn/pin_order_bad.log; then \
+pin-order-top: $(TOP_FINAL)/maradi_opn.odb scripts/pin_order.py flow/cluster_pins.txt
+	python3 scripts/pin_order.py $(TOP_FINAL)/maradi_opn.def flow/cluster_pins.txt $(TOP_FINAL)/pin_order
+	@mkdir -p $(TOP_CHECK_DIR)
+	if python3 scripts/pin_order.py $(TOP_FINAL)/maradi_opn.def flow/cluster_pins.txt $(TOP_CHECK_DIR)/pin_order_bad \
+		--swap 'copy_c0_tag[3]' 'copy_c0_tag[4]' > $(TOP_CHECK_DIR)/pin_order_bad.log; then \
 		echo "FLOW-FAIL pin_order.py passed two swapped pins"; exit 1; fi
-	grep -q '^PIN-ORDER-FAIL cluster 0: copy_c0_tag' build/maradi_opn/pin_order_bad.log
+	grep -q '^PIN-ORDER-FAIL cluster 0: copy_c0_tag' $(TOP_CHECK_DIR)/pin_order_bad.log
 	@echo "pin_order: bad case failed as expected"
 
 # GATE ENABLES ON THE FINAL DATABASE
@@ -163,47 +204,58 @@ pin-order-top: build/maradi_opn/final/maradi_opn.odb scripts/pin_order.py flow/c
 # and FF with the extracted parasitics. The bad case reads a folder without
 # SPEF and must fail.
 .PHONY: gate-enables-final
-gate-enables-final: build/maradi_opn/final/gate_enable.rpt
-build/maradi_opn/final/gate_enable.rpt: build/maradi_opn/final/maradi_opn.odb scripts/gate_enable_final.tcl $(ICG_LIBERTY)
-	DESIGN=maradi_opn $(OPENROAD) scripts/gate_enable_final.tcl > build/maradi_opn/gate_enable_final.log 2>&1 \
-		|| { grep -E 'GATE-ENABLE-FAIL|Error' build/maradi_opn/gate_enable_final.log; rm -f $@; exit 1; }
-	@grep -E '^gate enable final: 8 gates' build/maradi_opn/gate_enable_final.log
-	if DESIGN=maradi_opn GATE_ENABLE_SPEF_DIR=build/maradi_opn $(OPENROAD) scripts/gate_enable_final.tcl \
-		> build/maradi_opn/gate_enable_final_bad.log 2>&1; then \
+gate-enables-final: $(TOP_FINAL)/gate_enable.rpt
+$(TOP_FINAL)/gate_enable.rpt: $(TOP_FINAL)/maradi_opn.odb scripts/gate_enable_final.tcl $(ICG_LIBERTY)
+	@mkdir -p $(TOP_CHECK_DIR)
+	DESIGN=maradi_opn FINAL_DIR=$(TOP_FINAL) $(OPENROAD) scripts/gate_enable_final.tcl > $(TOP_CHECK_DIR)/gate_enable_final.log 2>&1 \
+		|| { grep -E 'GATE-ENABLE-FAIL|Error' $(TOP_CHECK_DIR)/gate_enable_final.log; rm -f $@; exit 1; }
+	@grep -E '^gate enable final: 8 gates' $(TOP_CHECK_DIR)/gate_enable_final.log
+	if DESIGN=maradi_opn FINAL_DIR=$(TOP_FINAL) GATE_ENABLE_SPEF_DIR=$(TOP_CHECK_DIR) $(OPENROAD) scripts/gate_enable_final.tcl \
+		> $(TOP_CHECK_DIR)/gate_enable_final_bad.log 2>&1; then \
 		echo "FLOW-FAIL gate_enable_final.tcl passed without SPEF"; exit 1; fi
-	grep -q '^GATE-ENABLE-FAIL .*spef is missing' build/maradi_opn/gate_enable_final_bad.log
+	grep -q '^GATE-ENABLE-FAIL .*spef is missing' $(TOP_CHECK_DIR)/gate_enable_final_bad.log
 	@echo "gate_enable_final: bad case failed as expected"
 
 # HAND-OFF
-# make handoff collects, from the final databases, the views that the chip
-# needs into build/handoff, with a manifest of every file, the run
-# (HANDOFF_RUN) and the commit. The constraints are written plain for each
-# level, mode and corner by flow/lib/handoff_sdc.tcl.
-HANDOFF_DIR := build/handoff
+# make handoff collects, from the final databases of one release (RELEASE,
+# 1.1 unless set), the views that the chip needs into the release's folder
+# (build/handoff for release 1.0, build/maradi_opn_eco/handoff for 1.1),
+# with a manifest of every file, the release, the run (HANDOFF_RUN) and the
+# commit. It runs make again with the release's settings, so that the views
+# of the release's database are built. The constraints are written plain
+# for each level, mode and corner by flow/lib/handoff_sdc.tcl.
+RELEASE ?= 1.1
+HANDOFF_DIR := $(RELEASE_OUT)/handoff
 HANDOFF_RUN ?= make-handoff
 handoff_sdc_field = $(word $(2),$(subst ., ,$(notdir $(1))))
 PORT_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,build/opn_port/final/handoff/opn_port.$(mode).$(corner).sdc))
-TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,build/maradi_opn/final/handoff/maradi_opn.$(mode).$(corner).sdc))
+TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP_FINAL)/handoff/maradi_opn.$(mode).$(corner).sdc))
 
 $(PORT_HANDOFF_SDC): build/opn_port/final/opn_port.odb flow/lib/handoff_sdc.tcl $(PORT_FINAL_VIEWS)
-$(TOP_HANDOFF_SDC): build/maradi_opn/final/maradi_opn.odb flow/lib/handoff_sdc.tcl $(PORT_FINAL_VIEWS) $(ICG_LIBERTY)
+$(TOP_HANDOFF_SDC): $(TOP_FINAL)/maradi_opn.odb flow/lib/handoff_sdc.tcl $(PORT_FINAL_VIEWS) $(ICG_LIBERTY)
 $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC):
 	@mkdir -p $(@D)
 	DESIGN=$(call handoff_sdc_field,$@,1) MODE=$(call handoff_sdc_field,$@,2) \
-		CORNER=$(shell echo $(call handoff_sdc_field,$@,3) | tr a-z A-Z) OUT_FILE=$@ \
+		CORNER=$(shell echo $(call handoff_sdc_field,$@,3) | tr a-z A-Z) FINAL_DIR=$(patsubst %/,%,$(dir $(@D))) OUT_FILE=$@ \
 		$(OPENROAD) -log $(@:.sdc=.log) flow/lib/handoff_sdc.tcl > /dev/null || { grep -E 'HANDOFF-FAIL|Error' $(@:.sdc=.log); exit 1; }
 	@grep '^handoff sdc' $(@:.sdc=.log)
 
-.PHONY: handoff
-handoff: views-top pin-order-top clock-report-top clock-report-port gate-enables-final $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC) \
-		build/maradi_opn/final/maradi_opn.gds build/opn_port/final/opn_port.gds build/targets/cfg_clk.clock.rpt \
+.PHONY: handoff handoff-release
+handoff:
+	$(MAKE) --no-print-directory handoff-release RELEASE=$(RELEASE) \
+		$(or $(release_$(RELEASE)),$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)'))
+
+# The file list names the release's files through TOP_FINAL and TARGETS_OUT.
+HANDOFF_ENV = RUN=$(HANDOFF_RUN) RELEASE=$(RELEASE) TOP_FINAL=$(TOP_FINAL) TARGETS_OUT=$(TARGETS_OUT)
+handoff-release: views-top pin-order-top clock-report-top clock-report-port gate-enables-final $(PORT_HANDOFF_SDC) \
+		$(TOP_HANDOFF_SDC) $(TOP_FINAL)/maradi_opn.gds build/opn_port/final/opn_port.gds $$(TARGETS_OUT)/cfg_clk.clock.rpt \
 		flow/handoff.tsv scripts/manifest.py
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR)_bad
-	RUN=$(HANDOFF_RUN) python3 scripts/manifest.py $(HANDOFF_DIR) flow/handoff.tsv
+	$(HANDOFF_ENV) python3 scripts/manifest.py $(HANDOFF_DIR) flow/handoff.tsv
 	@# Bad case: a list that names a file the build does not have must fail.
-	{ cat flow/handoff.tsv; printf 'missing.lef\tbuild/maradi_opn/final/views/missing.lef\t-\n'; } > build/handoff_bad.tsv
-	if RUN=$(HANDOFF_RUN) python3 scripts/manifest.py $(HANDOFF_DIR)_bad build/handoff_bad.tsv > build/handoff_bad.log 2>&1; then \
+	{ cat flow/handoff.tsv; printf 'missing.lef\t$$TOP_FINAL/views/missing.lef\t-\n'; } > $(HANDOFF_DIR)_bad.tsv
+	if $(HANDOFF_ENV) python3 scripts/manifest.py $(HANDOFF_DIR)_bad $(HANDOFF_DIR)_bad.tsv > $(HANDOFF_DIR)_bad.log 2>&1; then \
 		echo "FLOW-FAIL manifest.py passed a list with a missing file"; exit 1; fi
-	grep -q '^MANIFEST-FAIL .*missing.lef is missing or empty' build/handoff_bad.log
+	grep -q '^MANIFEST-FAIL .*missing.lef is missing or empty' $(HANDOFF_DIR)_bad.log
 	rm -rf $(HANDOFF_DIR)_bad
 	@echo "manifest: bad case failed as expected"

@@ -3,13 +3,14 @@
 # ENA, through buffers or inverters), the clock's early and late arrival at
 # the gate's CLK pin (its tap on the trunk) and at the register's clock pin,
 # and the setup and hold slack at ENA, at each corner. Writes
-# build/DESIGN/final/gate_enable.rpt and fails on a gate whose register or
-# path is not found, on a corner without SPEF, or on any negative slack.
+# gate_enable.rpt into the final folder and fails on a gate whose register
+# or path is not found, on a corner without SPEF, or on any negative slack.
 #   DESIGN=maradi_opn openroad -exit scripts/gate_enable_final.tcl
-# GATE_ENABLE_SPEF_DIR names another folder of SPEF (the bad case).
+# FINAL_DIR names the final folder, build/DESIGN/final unless set, and
+# GATE_ENABLE_SPEF_DIR another folder of SPEF (the bad case).
 
 set design $::env(DESIGN)
-set final_dir build/$design/final
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/$design/final"}]
 set spef_dir [expr {[info exists ::env(GATE_ENABLE_SPEF_DIR)] ? $::env(GATE_ENABLE_SPEF_DIR) : $final_dir}]
 source flow/$design/setup.tcl
 source flow/$design/tree.tcl

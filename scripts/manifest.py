@@ -4,15 +4,18 @@
 usage: manifest.py FOLDER LIST
 
 LIST holds one line per file ('#' starts a comment): its path inside FOLDER,
-the build file to copy there, and a note, separated by tabs. The files are
+the build file to copy there, and a note, separated by tabs. A $NAME in a
+build file's path stands for the environment variable NAME. The files are
 copied, and the manifest (FOLDER/MANIFEST.tsv) gives each file's size,
 SHA-256, source, note, the commit of the working tree (with "+changes" where
-tracked files differ from it) and the run named by the environment variable
-RUN. A source that is missing or empty, a file in FOLDER that is not listed,
-or a missing RUN fails with MANIFEST-FAIL.
+tracked files differ from it), the release named by the environment
+variable RELEASE and the run named by RUN. A source that is missing or
+empty, a file in FOLDER that is not listed, a variable that is not set, or a
+missing RELEASE or RUN fails with MANIFEST-FAIL.
 """
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -23,6 +26,13 @@ def fail(message):
     sys.exit(1)
 
 
+def setting(name, listing, number):
+    value = os.environ.get(name, "")
+    if not value:
+        fail(f"{listing} line {number} names ${name}, which is not set")
+    return value
+
+
 def main(argv):
     if len(argv) != 3:
         fail("usage: manifest.py FOLDER LIST")
@@ -30,6 +40,9 @@ def main(argv):
     run = os.environ.get("RUN", "")
     if not run:
         fail("RUN names no run")
+    release = os.environ.get("RELEASE", "")
+    if not release:
+        fail("RELEASE names no release")
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                                 check=True).stdout.strip()
@@ -46,6 +59,7 @@ def main(argv):
         fields = line.split("\t")
         if len(fields) != 3:
             fail(f"{listing} line {number} has {len(fields)} fields, not 3")
+        fields[1] = re.sub(r"\$(\w+)", lambda match: setting(match.group(1), listing, number), fields[1])
         entries.append(fields)
     for path, source, _ in entries:
         if not os.path.isfile(source) or os.path.getsize(source) == 0:
@@ -64,13 +78,13 @@ def main(argv):
         if not os.path.isfile(full) or os.path.getsize(full) == 0:
             fail(f"{path} is missing or empty")
         digest = hashlib.sha256(open(full, "rb").read()).hexdigest()
-        rows.append([path, str(os.path.getsize(full)), digest, source, run, commit, note])
+        rows.append([path, str(os.path.getsize(full)), digest, source, release, run, commit, note])
     with open(os.path.join(folder, "MANIFEST.tsv"), "w") as handle:
-        handle.write("\t".join(["file", "bytes", "sha256", "source", "run", "commit", "note"]) + "\n")
+        handle.write("\t".join(["file", "bytes", "sha256", "source", "release", "run", "commit", "note"]) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
     estimates = sum(1 for row in rows if row[-1].startswith("estimate"))
-    print(f"manifest: {len(rows)} files, {estimates} marked as estimates, run {run}, commit {commit}")
+    print(f"manifest: release {release}, {len(rows)} files, {estimates} marked as estimates, run {run}, commit {commit}")
 
 
 if __name__ == "__main__":

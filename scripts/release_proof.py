@@ -47,9 +47,19 @@ def stage_figures(build, level):
     return figures
 
 
+# A hash kept only as its first eight and last four digits
+# (9e6cc043...3304) is compared on those.
+def same_hash(full, recorded):
+    if "..." in recorded:
+        head, tail = recorded.split("...")
+        return full.startswith(head) and full.endswith(tail)
+    return full == recorded
+
+
 def read_record(path):
     hashes = {}
     figures = {}
+    notes = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line or line.startswith("#"):
             continue
@@ -58,9 +68,11 @@ def read_record(path):
             hashes[fields[1]] = fields[2]
         elif fields[0] == "stage" and len(fields) == 4:
             figures.setdefault(fields[1], {}).setdefault(fields[2], []).append(fields[3])
+        elif fields[0] == "note" and len(fields) >= 3:
+            notes.setdefault(fields[1], []).append(line.split(" ", 2)[2])
         else:
             fail(f"{path}:{number}: unparsed line: {line}")
-    return hashes, figures
+    return hashes, figures, notes
 
 
 def record(path, build):
@@ -77,13 +89,13 @@ def record(path, build):
 def check(path, build):
     if not path.is_file():
         fail(f"{path} is missing")
-    hashes, recorded = read_record(path)
+    hashes, recorded, notes = read_record(path)
     for level in STAGES:
         if level not in hashes:
             fail(f"{path} has no DEF hash for {level}")
         rebuilt = def_hash(build, level)
-        if rebuilt == hashes[level]:
-            print(f"release proof: {level} final DEF {rebuilt[:8]}...{rebuilt[-4:]} equals the release's")
+        if same_hash(rebuilt, hashes[level]):
+            print(f"release proof: {level} final DEF {rebuilt[:8]}...{rebuilt[-4:]} equals the recorded one")
             continue
         print(f"RELEASE-FAIL {level}: final DEF {rebuilt[:8]}...{rebuilt[-4:]}, "
               f"the release's {hashes[level][:8]}...{hashes[level][-4:]}")
@@ -95,13 +107,15 @@ def check(path, build):
                 print(f"RELEASE-FAIL {level}: first differing stage {stage}")
                 for line in old:
                     if line not in new:
-                        print(f"  release: {line}")
+                        print(f"  recorded: {line}")
                 for line in new:
                     if line not in old:
-                        print(f"  rebuild: {line}")
+                        print(f"  rebuilt:  {line}")
                 break
         else:
-            print(f"RELEASE-FAIL {level}: every stage's figures equal the release's")
+            print(f"RELEASE-FAIL {level}: every stage's figures equal the recorded ones")
+        for note in notes.get(level, []):
+            print(f"  note: {note}")
         sys.exit(1)
     print("release proof: passed")
 

@@ -1,5 +1,8 @@
 #!/bin/bash
 # Usage: scripts/scan_shift.sh [--bad] [--final] opn_port|maradi_opn
+# The inputs are read under BUILD_ROOT (build unless set) and the work
+# folders written under SHIFT_OUT (BUILD_ROOT unless set). With --final,
+# TOP_NETLIST names the top's final netlist, that of another release.
 set -euo pipefail
 
 bad=0
@@ -18,10 +21,11 @@ if [[ $design != opn_port && $design != maradi_opn ]]; then
     exit 1
 fi
 build_root=${BUILD_ROOT:-build}
+out_root=${SHIFT_OUT:-$build_root}
 jobs=${SHIFT_JOBS:-4}
 report=$build_root/$design/scan_chains.txt
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
-work=$build_root/$design/shift
+work=$out_root/$design/shift
 ((final)) && work=${work}_final
 ((bad)) && work=${work}_bad
 rm -rf "$work"
@@ -43,6 +47,7 @@ netlists=()
 for level in "${levels[@]}"; do
     netlist=$build_root/$level/scan.v
     ((final)) && netlist=$build_root/$level/final/$level.v
+    ((final)) && [[ $level == maradi_opn ]] && netlist=${TOP_NETLIST:-$netlist}
     [[ -f $netlist ]] || fail "no netlist $netlist"
     sed -E 's/_ASAP7_75t_(SL|L) /_ASAP7_75t_R /g' "$netlist" > "$work/$level.v"
     netlists+=("$work/$level.v")
@@ -98,8 +103,8 @@ if [[ $design == opn_port ]]; then
         || { grep -E '%(Error|Warning)' "$work/library.log" | head -20; fail "verilator could not build the opn_port library, see $work/library.log"; }
     echo "$inputs_hash" > "$library/inputs.sha"
 else
-    library=$build_root/opn_port/shift/library
-    ((final)) && library=$build_root/opn_port/shift_final/library
+    library=$out_root/opn_port/shift/library
+    ((final)) && library=$out_root/opn_port/shift_final/library
     [[ -f $library/inputs.sha ]] || fail "no partition library in $library, run scripts/scan_shift.sh opn_port first"
     [[ $(cat "$library/inputs.sha") == "$inputs_hash" ]] || fail "the library in $library was built from other inputs"
 fi

@@ -10,7 +10,8 @@
 # port. The file names the reference register and its arrival in a comment.
 # Any -reference_pin or source left in the output fails the run.
 #
-# Writes OUT_FILE.
+# Reads the database and SPEF in FINAL_DIR (build/DESIGN/final unless set)
+# and writes OUT_FILE.
 
 set design $::env(DESIGN)
 set mode $::env(MODE)
@@ -35,7 +36,7 @@ proc handoff_fail {message} {
     exit 1
 }
 
-set final_dir build/$design/final
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/$design/final"}]
 read_db $final_dir/$design.odb
 read_spef $final_dir/${design}_[expr {$corner eq "FF" ? "ff" : "ss"}].spef
 set ::clock_tree_built 1

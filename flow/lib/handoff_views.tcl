@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # The top's LEF and one Liberty view a corner (CORNER), from its final
-# database and SPEF, for the chip's integration. The partitions enter
-# through their own final views, and the SRAM through its one typical view.
+# database and SPEF in FINAL_DIR (build/DESIGN/final unless set), for the
+# chip's integration. The partitions enter through their own final views,
+# and the SRAM through its one typical view.
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 source flow/$design/setup.tcl
@@ -14,7 +15,7 @@ foreach view $final_views {
 }
 set_thread_count $::env(THREADS)
 
-set final_dir build/$design/final
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/$design/final"}]
 read_db $final_dir/$design.odb
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc

@@ -57,13 +57,39 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Register, block and port pins that an input pin reaches through
+# combinational cells.
+proc endpoints {iterm} {
+    set ends {}
+    set visited [dict create]
+    set work [list $iterm]
+    while {[llength $work]} {
+        set work [lassign $work pin]
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend ends [pin_name $pin]
+            continue
+        }
+        if {[dict exists $visited [$inst getName]]} continue
+        dict set visited [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend work $load }
+            }
+            foreach bterm [[$output getNet] getBTerms] { lappend ends [$bterm getName] }
+        }
+    }
+    return [lsort -unique $ends]
+}
+
 proc endpoint_kinds {iterm} {
     global enable_pattern
     set gate 0
     set other 0
-    foreach pin [get_pins [all_fanout -from [get_pins [pin_name $iterm]] -endpoints_only -flat]] {
-        set name [get_full_name $pin]
-        if {[string match $enable_pattern/D $name]} { incr gate } else { incr other }
+    foreach end [endpoints $iterm] {
+        if {[string match $enable_pattern/D $end]} { incr gate } else { incr other }
     }
     return [list $gate $other]
 }
@@ -93,7 +119,10 @@ proc split_net {net} {
 set splits [split_net $register_net]
 if {[llength $splits] != 1} { fail "gating eco: the gate-enable loads part from [llength $splits] nets, not one" }
 lassign [lindex $splits 0] split_net gate_loads
-set enable_ends [get_pins [all_fanout -from [get_pins [lmap iterm $gate_loads {pin_name $iterm}]] -endpoints_only -flat]]
+set enable_ends {}
+foreach iterm $gate_loads {
+    set enable_ends [lsort -unique [concat $enable_ends [endpoints $iterm]]]
+}
 note "[llength $gate_loads] of [llength [$split_net getITerms]] pins on [$split_net getName] serve [llength $enable_ends] gate-enable registers"
 foreach iterm $gate_loads {
     note "  load [pin_name $iterm] ([[[$iterm getInst] getMaster] getName])"
@@ -104,7 +133,7 @@ if {[llength $enable_ends] != 8} { fail "gating eco: the loads reach [llength $e
 # The median of the loads' places, then the nearest run of abutting fillers
 # in one row that is wide enough. A run that the inverter fills exactly is
 # preferred within one row pitch, since it leaves no gap to refill.
-set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
 set inverter_width [$inverter_master getWidth]
 
 proc median {values} {

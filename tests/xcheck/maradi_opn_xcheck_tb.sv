@@ -11,6 +11,14 @@ module maradi_opn_xcheck_tb;
   localparam int  MAX_REPORTS = 20;
   localparam int  LINK_DEPTH = opn_pkg::LINK_DEPTH;
 
+  // CTRL with the counters on and the gates following the lookahead. Bit 0 is
+  // gate_override up to release 1.0 and gating_enable from release 1.1 (run.sh).
+`ifdef GATING_ENABLE
+  localparam logic [31:0] CTRL_GATING = 32'h3;
+`else
+  localparam logic [31:0] CTRL_GATING = 32'h2;
+`endif
+
   // DUT PORTS
   logic         core_clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -371,7 +379,7 @@ module maradi_opn_xcheck_tb;
       $display("XCHECK-FAIL PARAM read %h", data);
       reports++;
     end
-    axi_write(8'h00, 32'h2);
+    axi_write(8'h00, CTRL_GATING);
     repeat (30) cfg_step();
     axi_write(8'h04, 32'h0);
     axi_read(8'h40, data);
@@ -380,6 +388,13 @@ module maradi_opn_xcheck_tb;
     wait (cycle == release_edge + CYCLES);
     if (woken != sent || written != sent) begin
       $display("XCHECK-FAIL traffic did not complete: %0d copies sent, %0d woken, %0d written", sent, woken, written);
+      reports++;
+    end
+
+    // With the gating on, every regional gate has closed once the traffic stopped.
+    if (dut.port_enable !== 4'b0000 || dut.landing_enable !== 4'b0000) begin
+      $display("XCHECK-FAIL gates open after the traffic: port %b, landing %b; CTRL %h did not turn the gating on",
+               dut.port_enable, dut.landing_enable, CTRL_GATING);
       reports++;
     end
     $display("xcheck: %0d cycles, %0d copies sent, %0d woken, %0d written, %0d output checks, %0d unknown",
