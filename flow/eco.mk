@@ -166,3 +166,12 @@ ci: bench-maradi_opn_eco
 .PHONY: power-gates-open
 power-gates-open: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v
 	signoff run signoff/maradi_opn_eco_open.toml -j 6 --only power --out $(SIGNOFF_OUT)/maradi_opn_eco_open
+
+# CHECKS OF RELEASE 1.1
+# The project's scripts on the ECO's database, design list and sign-off run,
+# after that run, then the changed paths and the power with the gates open.
+.PHONY: release-checks-eco
+release-checks-eco: signoff-eco
+	$(MAKE) --no-print-directory -k release-checks $(release_1.1)
+
+signoff: release-checks-eco gating-paths power-gates-open
