@@ -29,7 +29,7 @@ hold in shift, SS                +40.2 ps                         +8.6 ps, ``axi
 clock slew at TT, worst          24.6 ps                          40.5 ps (limit 60)
 static drop, VDD and VSS         0.13% and 0.12%                  0.58% at ``u_landing1.u_bank1``
                                                                   and 0.56% at ``u_landing0.u_bank1``
-power at TT, workload            14.46 mW                         167.3 mW (SRAMs 139 mW of it)
+power at TT, workload            14.46 mW                         167.3 mW (macros 139 mW of it)
 die area                         6,954.1 um2 (goal 7,000)         45,854 um2 (goal 46,000)
 placed setup, ideal clocks       +101.1 ps                        +85.2 ps
 =============================== ================================ =====================================
@@ -94,6 +94,13 @@ Project scripts
   ``d4de331+changes`` for each, the "+changes" being the clone's ``runs/signoff.csv`` as
   ``--record`` had rewritten it. The manifest's bad case (a list naming a missing file)
   failed as it must.
+
+Of the top's 167.3 mW, the power check counts 139.0 mW as macros: the four partitions at
+their own run's 14.46 mW (57.8 mW) and the eight SRAMs at 81.1 mW, each with 5.1 mW from
+its Liberty view and the 5 mW per SRAM that the limits add. The spine's own cells draw the
+other 28.3 mW. This split is read from rebuild-1's power report (``power_mw`` 167.32,
+``macro_power_mw`` 138.98, the SRAMs in ``power/instances.tsv``), since the release run's
+report is not kept. rebuild-1 drew the same 167.3 mW.
 
 Static drop
 -----------

@@ -12,9 +12,44 @@ the clock root with eight regional gates, and an AXI4-Lite register block on `cf
 
 ![The routed top (release-1.0): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/release-1.0.png)
 
+## Release 1.1 (in progress, not released)
+
+Release 1.1 changes the sense of `CTRL` bit 0. In release 1.0 it was `gate_override`, and
+the regional gates followed the clusters' lookahead from reset, so a copy presented
+without its lookahead could be lost before software had brought the lookahead up. In
+release 1.1 the bit is `gating_enable`: 0 after `cfg_rst_n` holds every gate open, and
+software writes 1 once the lookahead works (interface note, Releases). Register, address,
+reset value and read are unchanged, and so is everything else at the ports.
+
+The change is made as an ECO on the release-1.0 routed database, with `rtl/` and `tb/`
+left as released: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy in
+`build/maradi_opn_eco/src`, `flow/maradi_opn/gating_enable_eco.tcl` inserts one inverter
+between the bit's register and the gate-enable logic on sites freed from fillers, and
+`signoff/maradi_opn_eco.toml` signs the result off with the top's limits and a `[frozen]`
+table against the release-1.0 database (specification, Release 1.1).
+
+Closed so far:
+
+- The bench patch: on the patched copy all twelve runs pass, coverage is 100% of lines and
+  branches, and 30 of 30 and 18 of 20 mutants are caught (CI runs its lock, design and
+  bench checks).
+- The project's checks and `make handoff` take the release as make variables and run on
+  the ECO in `make signoff` (design review DR-22).
+- The ECO script, tried outside make on rebuild-1's database (eco-trial-1): one inverter
+  and two fillers replaced, two nets routed again with no violation; equivalence with the
+  resynthesized patched RTL, `frozen`, `routing`, `lvs` and `slack` pass there.
+
+Open:
+
+- **The ECO's start.** `make` must prove that its rebuild of release 1.0 is the released
+  database before the ECO (DR-20). On this machine the partition repeats the release's DEF,
+  but the top differs from the routing stage on and fails `electrical` by 3.2 ps of slew on
+  one pin (rebuild-1). `make signoff` therefore stops before the ECO here, and no cause was
+  found in the flow. Release 1.1 has no sign-off run and no targets table of its own yet.
+
 ## Release 1.0
 
-Release 1.0 is signed off: `signoff` gave **SIGNOFF PASS** for `opn_port` (27 checks
+Release 1.0 (tag release-1.0, commit d4de331) is signed off: `signoff` gave **SIGNOFF PASS** for `opn_port` (27 checks
 passed) and for `maradi_opn` (29 checks passed), both in the functional and the scan-shift
 mode, and `signoff/pending` is empty. The figures below come from the run release-1.0: one
 `make -k signoff RECORD=--record` from a fresh clone of commit 4186a61 with an empty build
@@ -126,13 +161,22 @@ from the RTL to GDS and runs, in order, the partition's and the top's full `sign
 and gate-enable reports, scan shift on the final netlists, the four-state reset check, flat
 timing across the hierarchy at SS and FF in both modes (`make flat-timing`, with its bad
 cases in `make flat-timing-bad`), and the targets that the command does not measure
-(`make targets`, with its bad case in `make targets-bad`). The stages can be run alone:
+(`make targets`, with its bad case in `make targets-bad`). It then proves the rebuilt
+release-1.0 DEFs against `flow/release-1.0.figures` (`make release-proof`, with its bad
+case in `make release-proof-bad`), makes the release 1.1 ECO (`make eco-release`), signs it
+off (`build/signoff/maradi_opn_eco`), and runs the same scripts on it
+(`make release-checks TOP_FINAL=build/maradi_opn_eco/final
+TOP_DESIGN=designs/maradi_opn_eco.json TOP_SIGNOFF=build/signoff/maradi_opn_eco`), the
+changed paths' report (`make gating-paths`) and the power with the gates held open
+(`make power-gates-open`). For a release run, `RECORD="--record --release"` gives every
+configuration the command's release bars. The stages can be run alone:
 `make final-port`, `make cts-top`, `make route-top`, `make eco-top` and `make final-top`.
 Each stage's thread count is pinned in the Makefile (8 by default; the top's clock and
 shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored,
 so that a rerun repeats (the partition once gave different figures on the same flow; see
-Open and noticed). After `make signoff`, `make handoff` collects the hand-off views
-into `build/handoff` with a manifest (the integration notes list them). The
+Open and noticed). After `make signoff`, `make handoff` collects release 1.1's hand-off views
+into `build/maradi_opn_eco/handoff` with a manifest (the integration notes list them), and
+`make handoff RELEASE=1.0` release 1.0's into `build/handoff`. The
 whole `make -k signoff` from an empty build folder took 2 hours 57 minutes (release-1.0,
 with other runs sharing the machine): the partition to GDS and its sign-off run first,
 then the top through its shift and functional ECO stages to GDS, its sign-off run (about 30 minutes) and
