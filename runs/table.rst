@@ -282,6 +282,38 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (sign-off)
      - 36,408 (final)
      - 81.1% of the core, macros included
+   * - rebuild-1
+     - ``opn_port``
+     - clean ``make signoff`` of 8dfadad; SIGNOFF PASS; final DEF equals the release's
+     - +85.2 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,954.1 (die)
+     - 59.6%
+   * - rebuild-1
+     - ``maradi_opn``
+     - same run; SIGNOFF FAIL on ``electrical`` (one pin, 3.2 ps of slew); final DEF differs
+       from the release's from the routing stage on
+     - +30.8 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
+   * - eco-trial-1
+     - ``maradi_opn``
+     - release 1.1 ECO script on rebuild-1's final database, outside make; final stage,
+       stream and the ECO configuration's sign-off run, not recorded
+     - +35.7 (final stage)
+     - 0
+     - +5.0 at SS, +4.9 at FF (final stage)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

@@ -14,3 +14,28 @@ gds = "build/maradi_opn_eco/final/maradi_opn.gds"
 start = "build/maradi_opn/final/maradi_opn.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 changes the sense of CTRL bit 0 at the gate-enable logic and nothing else, so the released ports, pins, outline, clock tree and placement stand"
+
+# ECO GOALS
+# The change is one inverter on sites that fillers held, between the bit's
+# register and the gate-enable logic: one cell added, no start cell
+# removed, resized or moved (fillers are not counted), and two nets routed
+# again, the register's output and the inverter's.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2

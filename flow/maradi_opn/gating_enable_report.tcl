@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
     if {[string match {u_gate_control.*_enable*} $name] && [[$inst getMaster] isSequential]} { lappend enables $name }
 }
 if {[llength $register] != 1} { fail "gating report: [llength $register] CTRL bit 0 registers, not one" }
+set register [lindex $register 0]
 if {[llength $enables] != 8} { fail "gating report: [llength $enables] gate-enable registers, not 8" }
 
 set mode $::env(MODE)
@@ -52,20 +53,20 @@ foreach corner $corners {
 # so the crossing is timed in the functional mode only.
 if {$mode eq "func"} {
     lappend lines "CTRL bit 0 register $register to the gate-enable registers, slack in ps"
-    lappend lines [format "%-36s %8s %8s %8s %8s" register "SS setup" "SS hold" "FF setup" "FF hold"]
+    lappend lines [format "%-44s %8s %8s %8s %8s" register "SS setup" "SS hold" "FF setup" "FF hold"]
     foreach enable [lsort $enables] {
-        set line [format "%-36s" $enable]
+        set line [format "%-44s" $enable]
         foreach corner $corners {
             foreach side {max min} {
-                set paths [find_timing_paths -from [get_pins $register/CLK] -to [get_pins $enable/D] \
+                set paths [find_timing_paths -from [sta::find_pin $register/CLK] -to [sta::find_pin $enable/D] \
                     -scenes $corner -path_delay $side -group_path_count 1]
                 if {![llength $paths]} { fail "gating report: no $side path to $enable/D at $corner" }
-                append line [format " %8.1f" [sta::time_sta_ui [get_property [lindex $paths 0] slack]]]
+                append line [format " %8.1f" [get_property [lindex $paths 0] slack]]
             }
         }
         lappend lines $line
     }
-    report_checks -from [get_pins $register/CLK] -to [get_pins [lmap enable $enables {string cat $enable /D}]] \
+    report_checks -from [sta::find_pin $register/CLK] -to [lmap enable $enables {sta::find_pin $enable/D}] \
         -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::env(REPORT).path
 }
 
