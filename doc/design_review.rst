@@ -161,9 +161,12 @@ checks by their name in the sign-off report.
      - high
      - Bit 0 becomes ``gating_enable``, 0 after ``cfg_rst_n`` with every gate held open, so the
        safe state is the reset state and only a write of 1 hands the gates to the lookahead.
-     - Release 1.1 bench: copies without their lookahead into idle ports after reset and after
-       a ``CTRL`` write of 0x2 are accepted with no error bit; with ``gating_enable`` set the
-       release 1.0 gating is seen, from the specified edge.
+     - Release 1.1 bench (``eco/tb.patch``): ``test=registers`` sends copies without their
+       lookahead into idle ports after reset and after a ``CTRL`` write that leaves bit 0 at
+       0, and sees none lost and no error bit; ``test=protocol_errors`` sets
+       ``gating_enable`` at a chosen edge and sees release 1.0's gating from the specified
+       edge; ``test=cfg_reset`` and ``test=core_reset`` write the bit in the first cycle
+       after each reset.
    * - DR-20
      - ``[frozen]`` compares the ECO only with the database that ``make signoff`` rebuilds, and
        the partition's back end has not always repeated, so a release 1.1 that differs from
@@ -172,8 +175,9 @@ checks by their name in the sign-off report.
      - The SHA-256 of both levels' final DEFs and every stage's summary lines from a rebuild of
        the release-1.0 commit are committed. make stops before the ECO when a rebuilt DEF
        differs, naming the level and the first stage whose figures differ.
-     - ``make release-proof`` in the clean ``make signoff`` of release 1.1, and
-       ``make release-proof-bad``, in which a changed DEF must fail and name its stage.
+     - ``make release-proof``, which fails on rebuild-1 (its top differs from the release
+       from the routing stage on), and ``make release-proof-bad``, in which a changed DEF
+       must fail and name its stage. The clean ``make signoff`` of release 1.1 is not run.
    * - DR-21
      - The final stage fills every gap and the top's core is 81% used, so an ECO that locks
        every existing instance cannot legalize a new cell.
@@ -182,7 +186,7 @@ checks by their name in the sign-off report.
        routes the touched nets, and the final stage refills every gap before extraction and
        streaming.
      - The ECO configuration's ``placement``, ``frozen``, ``routing``, ``drc`` and ``lvs``
-       checks.
+       checks, passed in eco-trial-1 (not a release run).
    * - DR-22
      - Flat timing, the targets, the clock and gate-enable reports, scan shift, the four-state
        check and ``make handoff`` read the release-1.0 database or ``rtl/``, so release 1.1
@@ -191,7 +195,9 @@ checks by their name in the sign-off report.
      - Each takes its database, netlist and design list as make variables that default to
        release 1.0's. ``make signoff`` runs them on the ECO, and ``make handoff`` builds
        release 1.1's views from the ECO's database.
-     - The clean ``make signoff`` and ``make handoff`` of release 1.1.
+     - The clean ``make signoff`` and ``make handoff`` of release 1.1 (not run yet). Each
+       script ran on release 1.0's rebuild and, as a stand-in, on a copy of it in the ECO's
+       folder.
    * - DR-23
      - The interface and the integration notes gave ``CTRL`` as 0 after reset with gating on,
        and nothing told software to enable gating.
