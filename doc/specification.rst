@@ -555,14 +555,15 @@ layout stays the start of every later change:
   fan-out ends at the eight gate-enable registers, inserts one inverter between the register
   and those loads, and places it on sites freed from a run of fillers at the loads' median
   position. The register's own feedback, its read and its scan path keep the register's
-  output. Only the two nets whose pins changed are routed again, and the final stage then
+  output. The other fillers are taken out for the router too, as the routing stage had
+  none. Only the two nets whose pins changed are routed again, and the final stage then
   refills every gap, extracts and streams the result.
 - The block has no spare cells, so this is not a metal-only change: the inverter uses the
   base layers at its own sites.
 - The partition is not touched. Its database and views are release 1.0's.
 - The ECO's sign-off configuration keeps the ports, pins, pin order, outline, clock tree
-  and the placement of every start cell but the fillers that it removes, and bounds the
-  cells added, removed and moved and the nets routed again.
+  and the placement of every start cell (fillers are not counted), and bounds the cells
+  added (one), removed, resized and moved (none) and the nets routed again (two).
 
 The changed paths run from the bit's register on ``cfg_clk`` to the eight enable registers on
 ``core_clk``, in the synchronous crossing. The inverter sits on the bit's own branch, ahead of the gates

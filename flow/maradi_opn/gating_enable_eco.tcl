@@ -217,6 +217,13 @@ note [format "inverter [$inverter getName] ([$inverter_master getName]) at (%.3f
 
 check_placement -verbose
 
+# Every other filler goes too, and the final stage fills the same gaps
+# again. With the fillers in place the router's first pass found 96 spacing
+# faults on M1 and M2 and rewired 36 untouched nets to clear them
+# (eco-trial-1); without them it found none (eco-trial-2). The routing
+# stage itself never sees fillers.
+remove_fillers
+
 set wire [$split_net getWire]
 if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 note "nets routed again: [$split_net getName], [$inverted_net getName]"
