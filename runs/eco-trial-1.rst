@@ -91,6 +91,31 @@ enable register              SS setup      SS hold       FF setup      FF hold
 The inverter adds about 15 ps at SS and 6 ps at FF to every one of these paths. The worst
 path of the top, a copy valid into ``port_enable[3]``, does not pass through it.
 
+eco-trial-2: every filler out for the router
+--------------------------------------------
+
+The router's first pass on trial 1 found 96 spacing faults on M1 and M2 (60 and 36) in a
+database that had routed clean, and the routing stage itself had never seen a filler. The
+script now takes every filler out after placing the inverter, and the final stage fills the
+same gaps again (204,965 fillers). Run the same way on rebuild-1's database:
+
+::
+
+    Completing 100% with 0 violations.
+    [INFO DRT-0199]   Number of violations = 0.
+    gating eco: routing violations 0
+
+The stage took 23 minutes instead of 28, and the final figures, the changed paths and the
+held-open power (167.75 mW) equal trial 1's. The frozen figures did not move: 1 cell added,
+none removed, resized or moved, and 38 nets routed again. Comparing each net's wire with
+the start database shows where: besides ``_08082_`` and ``eco_gating_enable``, the router
+rewired the ``cfg_clk`` root and leaf nets beside the register (``clknet_0_cfg_root_clk``,
+``clknet_2_1__leaf_cfg_root_clk``, ``u_cfg_root.select_n``), the gated clock of landing
+buffer 2, thirteen of the trunk's delay-chain nets and three signal nets, all near the
+clock root at the southwest corner. ``frozen`` still passes, since the clock tree keeps its
+cells, places and sinks, but the goal of two nets does not. Holding those wires while the
+two nets route is not done yet (signoff/pending).
+
 Not done
 --------
 

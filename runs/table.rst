@@ -314,6 +314,17 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (ECO route)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - eco-trial-2
+     - ``maradi_opn``
+     - as eco-trial-1 with every filler out for the router; 0 faults in the router's first
+       pass, 38 nets still rerouted
+     - +35.7 (final stage)
+     - 0
+     - +5.0 at SS, +4.9 at FF (final stage)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

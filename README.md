@@ -35,9 +35,12 @@ Closed so far:
   bench checks).
 - The project's checks and `make handoff` take the release as make variables and run on
   the ECO in `make signoff` (design review DR-22).
-- The ECO script, tried outside make on rebuild-1's database (eco-trial-1): one inverter
-  and two fillers replaced, two nets routed again with no violation; equivalence with the
-  resynthesized patched RTL, `frozen`, `routing`, `lvs` and `slack` pass there.
+- The ECO script, tried outside make on rebuild-1's database (eco-trial-1 and eco-trial-2):
+  one inverter on two fillers' sites beside the AND3 that starts the gate-enable logic, no
+  routing violation; equivalence with the resynthesized patched RTL, `rtl`, `frozen`,
+  `routing`, `drc`, `lvs`, `slack`, coverage and mutants pass there. The eight changed
+  paths lose about 15 ps at SS and keep at least +135.7 ps of setup; power at the workload
+  is 167.5 mW gated and 167.75 mW with the gates held open.
 
 Open:
 
@@ -46,6 +49,9 @@ Open:
   but the top differs from the routing stage on and fails `electrical` by 3.2 ps of slew on
   one pin (rebuild-1). `make signoff` therefore stops before the ECO here, and no cause was
   found in the flow. Release 1.1 has no sign-off run and no targets table of its own yet.
+- **Rewired neighbours.** The ECO's detailed route also rewires 36 nets near the clock root
+  beside the inserted inverter, so the goal of two nets routed again fails (38); it stands
+  in `signoff/pending`.
 
 ## Release 1.0
 
