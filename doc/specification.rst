@@ -556,7 +556,8 @@ layout stays the start of every later change:
   and those loads, and places it on sites freed from a run of fillers at the loads' median
   position. The register's own feedback, its read and its scan path keep the register's
   output. The other fillers are taken out for the router too, as the routing stage had
-  none. Only the two nets whose pins changed are routed again, and the final stage then
+  none. Only the two nets whose pins changed lose their wires, though the router still
+  rewires some neighbours near the clock root (eco-trial-2), and the final stage then
   refills every gap, extracts and streams the result.
 - The block has no spare cells, so this is not a metal-only change: the inverter uses the
   base layers at its own sites.

@@ -1,7 +1,7 @@
 # CTRL bit 0 changes its sense (gate_override becomes gating_enable), made
 # on the signed-off routed database: an inverter between the register and
 # the gate-enable logic, placed on sites freed from fillers beside the
-# loads it serves, with only the touched nets routed again. The register,
+# loads it serves, with only the touched nets' wires destroyed. The register,
 # its read and every other cell stay as they are. The final stage
 # (flow/lib/final.tcl) then refills the gaps, extracts and writes the views.
 #
