@@ -55,9 +55,9 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 (tag release-1.0, commit d4de331) is signed off: `signoff` gave **SIGNOFF PASS** for `opn_port` (27 checks
-passed) and for `maradi_opn` (29 checks passed), both in the functional and the scan-shift
-mode, and `signoff/pending` is empty. The figures below come from the run release-1.0: one
+Release 1.0 (tag release-1.0, commit d4de331) is signed off: `signoff` gave
+**SIGNOFF PASS** for `opn_port` (27 checks passed) and for `maradi_opn` (29 checks passed), both in the functional and the scan-shift
+mode, and `signoff/pending` then held no row. The figures below come from the run release-1.0: one
 `make -k signoff RECORD=--record` from a fresh clone of commit 4186a61 with an empty build
 folder, then `make handoff` on commit d4de331, which changes only the hand-off recipe, its
 file list and run records. Its record is `runs/release-1.0.rst`, and the recorded figures
