@@ -104,7 +104,7 @@ scripts each also saw their bad case fail in that run.
 
 ### Open and noticed
 
-- No check is waived and nothing is pending. The top's worst setup path, +27.8 ps, is an
+- No release-1.0 check is waived or pending. The top's worst setup path, +27.8 ps, is an
   input copy valid into a gate-enable register through five gates, the last an OR5x1 with
   a 117.5 ps output slew; it was not worked on further.
 - The partition's back end does not always repeat: release-1.0 gave backend-port-4's
