@@ -116,6 +116,14 @@ clock root at the southwest corner. ``frozen`` still passes, since the clock tre
 cells, places and sinks, but the goal of two nets does not. Holding those wires while the
 two nets route is not done yet (signoff/pending).
 
+The ECO's configuration, now with its goals, ran whole on trial 2's database:
+
+::
+
+    SIGNOFF FAIL maradi_opn_eco (not signed off): 28 passed; failed: electrical, record; open: goals; not applicable: antenna, rebuilt, faults
+
+with setup +30.9 ps, hold +4.9 ps and 167.5 mW, and the same inherited slew pin.
+
 Not done
 --------
 
