@@ -88,13 +88,21 @@ $(ECO_DIR)/eco.sha $(ECO_DIR)/eco.odb: private override THREADS = 12
 $(ECO_DIR)/final.sha $(ECO_DIR)/final/maradi_opn.odb: private override THREADS = 8
 
 $(ECO_DIR)/eco.sha: FORCE
-	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
+	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/gating_enable_route.tcl \
+		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
 		flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
 
+# Three sessions: the edit on the released database, the touched nets'
+# routing in a scratch session from DEF with every other wire held, and the
+# splice of that wiring into the edited database.
 $(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/release-proof.txt $(ECO_DIR)/eco.sha $(ICG_LIBERTY)
-	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
+	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$(ECO_DIR)/eco_edit.odb OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash \
+		-threads $(THREADS) -exit -log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
 	$(call sdc_clean,$(ECO_DIR)/eco.log)
+	OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route.log \
+		flow/maradi_opn/gating_enable_route.tcl > /dev/null
+	INPUT_DB=$(ECO_DIR)/eco_edit.odb OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) \
+		-exit -log $(ECO_DIR)/eco_splice.log flow/maradi_opn/gating_enable_splice.tcl > /dev/null
 	@cat $(ECO_DIR)/gating_enable_eco.txt
 
 $(ECO_DIR)/final.sha: FORCE

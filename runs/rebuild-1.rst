@@ -83,6 +83,40 @@ setup and +6.6 ps hold, FF func +4.7 ps hold), scan shift through all fourteen c
 gate-enable checks, the four-state check and every target (gating 94.1%, skew 56.9 ps at
 SS), each bad case failing as it must.
 
+More tries at the routing stage
+-------------------------------
+
+Later the same day, on this machine, the first part of the routing stage (global route,
+estimate, repair and the second global route, everything of ``flow/lib/route.tcl`` before
+detailed routing) ran again from rebuild-1's ``grid.odb`` at 12 threads, each time with one
+input of the machine changed:
+
+============================================== =================================================
+changed                                         route-global SS / route-repair SS
+============================================== =================================================
+nothing (the clone's own folder)                +22.6 / +22.2 ps
+another folder (``/work/rt``, path length)      +22.6 / +22.2 ps
+the project's own folder, the database by an    +22.6 / +22.2 ps
+absolute path
+an empty environment but for ``PATH``, the      +22.6 / +22.2 ps
+kit's two variables, ``HOME`` unset and 3,000
+padding characters
+8, 16 and 32 processors reported to the tool    +22.6 / +22.2 ps (8 processors: the tool ran at
+(a preloaded ``get_nprocs`` and ``sysconf``)    8 threads, capping the 12 asked for)
+============================================== =================================================
+
+The total global-route wire length was 483,478 um in every try. Neither the folder, the
+environment, nor the processor count that the tool reads moves the stage; earlier tries had
+changed the thread count and the processors the process may use. This machine is an AMD
+EPYC of family 25 (AVX2 and FMA, no AVX-512) under KVM, booted at 14:54 that day with the
+same tool images as before; the release run was made on the machine that stood before it.
+With only this machine's log, the difference is put down to the other machine, without
+proof: the release run's route log and intermediate databases no longer exist, so the two
+logs cannot be compared. One thing the tries did show: on a machine with fewer than twelve
+processors the routing stage runs at fewer threads than the Makefile pins (OpenROAD caps
+the count it is given). The first part of the stage still gave the same figures at 8; the
+detailed router at fewer threads was not tried.
+
 What follows
 ------------
 

@@ -1,11 +1,17 @@
 # CTRL bit 0 changes its sense (gate_override becomes gating_enable), made
 # on the signed-off routed database: an inverter between the register and
 # the gate-enable logic, placed on sites freed from fillers beside the
-# loads it serves, with only the touched nets' wires destroyed. The register,
-# its read and every other cell stay as they are. The final stage
+# loads it serves. The register, its read and every other cell stay as they
+# are. This session makes the edit only; the touched nets are routed in a
+# session of their own with every other wire held
+# (flow/maradi_opn/gating_enable_route.tcl) and their wiring is copied back
+# (flow/maradi_opn/gating_enable_splice.tcl). The final stage
 # (flow/lib/final.tcl) then refills the gaps, extracts and writes the views.
 #
-# Reads INPUT_DB, writes OUTPUT_DB and OUT_DIR/gating_enable_eco.txt.
+# Reads INPUT_DB. Writes OUTPUT_DB (the edited database, the touched nets
+# without wires), OUT_DIR/gating_enable_edit.def, the database's own LEF in
+# OUT_DIR/gating_enable_lef, the touched nets in OUT_DIR/gating_enable_nets.txt
+# and the summary in OUT_DIR/gating_enable_eco.txt.
 
 set design maradi_opn
 source flow/$design/setup.tcl
@@ -187,11 +193,9 @@ foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $fillers]] {
 if {![llength $best]} { fail "gating eco: no run of fillers within 20 um of the loads takes [$inverter_master getName]" }
 
 # EDIT
-# The wires of the split net are destroyed and both nets are routed again
-# from new guides. Fillers have no signal pins, so removing them frees the
+# The wires of the split net are destroyed; both nets are routed again in
+# the next session. Fillers have no signal pins, so removing them frees the
 # sites without touching a wire.
-global_route -start_incremental
-
 set first [lindex $best 0]
 lassign [$first getLocation] site_x site_y
 set orientation [$first getOrient]
@@ -219,34 +223,32 @@ check_placement -verbose
 
 # Every other filler goes too, and the final stage fills the same gaps
 # again. With the fillers in place the router's first pass found 96 spacing
-# faults on M1 and M2 and rewired 36 untouched nets to clear them
-# (eco-trial-1); without them it found none (eco-trial-2). The routing
-# stage itself never sees fillers.
+# faults on M1 and M2 (eco-trial-1); without them it found none
+# (eco-trial-2). The routing stage itself never sees fillers.
 remove_fillers
 
 set wire [$split_net getWire]
 if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-note "nets routed again: [$split_net getName], [$inverted_net getName]"
-global_route -end_incremental
+set touched [list [$split_net getName] [$inverted_net getName]]
+note "nets to route again: [join $touched {, }]"
 
-# DETAILED ROUTE
-detailed_route -output_drc $out_dir/gating_enable_eco.drc.rpt -verbose 1
-set violations 0
-if {[file exists $out_dir/gating_enable_eco.drc.rpt]} {
-    set handle [open $out_dir/gating_enable_eco.drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-}
-note "routing violations $violations"
-if {$violations} { fail "gating eco: $violations routing violations" }
-
-# CHECKS
-check_supplies
-foreach net [list $split_net $inverted_net] {
-    if {[$net getWire] eq "NULL"} { fail "gating eco: [$net getName] has no wire" }
-}
-
+# OUTPUTS
+# The routing session reads the layout from DEF, and the masters from LEF
+# written out of this database, so that both sessions see the same cells.
 write_db $::env(OUTPUT_DB)
+write_def $out_dir/gating_enable_edit.def
+file delete -force $out_dir/gating_enable_lef
+file mkdir $out_dir/gating_enable_lef
+set tech [[ord::get_db] getTech]
+odb::write_tech_lef $tech $out_dir/gating_enable_lef/0_tech.lef
+set index 0
+foreach lib [[ord::get_db] getLibs] {
+    incr index
+    odb::write_lef $lib $out_dir/gating_enable_lef/${index}_[$lib getName].lef
+}
+set handle [open $out_dir/gating_enable_nets.txt w]
+puts $handle [join $touched \n]
+close $handle
 set handle [open $out_dir/gating_enable_eco.txt w]
 puts $handle [join $summary \n]
 close $handle
