@@ -556,9 +556,13 @@ layout stays the start of every later change:
   and those loads, and places it on sites freed from a run of fillers at the loads' median
   position. The register's own feedback, its read and its scan path keep the register's
   output. The other fillers are taken out for the router too, as the routing stage had
-  none. Only the two nets whose pins changed lose their wires, though the router still
-  rewires some neighbours near the clock root (eco-trial-2), and the final stage then
-  refills every gap, extracts and streams the result.
+  none. Only the two nets whose pins changed lose their wires. On the routed database the
+  router would also rewire neighbours near the clock root (38 nets in eco-trial-2), so the
+  two nets are routed in a scratch session read from DEF
+  (``flow/maradi_opn/gating_enable_route.tcl``), in which every other net is a special net
+  whose wires are fixed shapes, and their wiring is copied back into the edited database
+  (``flow/maradi_opn/gating_enable_splice.tcl``), which must then write it out exactly as
+  routed. The final stage refills every gap, extracts and streams the result.
 - The block has no spare cells, so this is not a metal-only change: the inverter uses the
   base layers at its own sites.
 - The partition is not touched. Its database and views are release 1.0's.

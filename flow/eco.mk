@@ -89,12 +89,13 @@ $(ECO_DIR)/final.sha $(ECO_DIR)/final/maradi_opn.odb: private override THREADS =
 
 $(ECO_DIR)/eco.sha: FORCE
 	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/gating_enable_route.tcl \
-		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
+		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/gating_enable_ndr.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
 		flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
 
 # Three sessions: the edit on the released database, the touched nets'
 # routing in a scratch session from DEF with every other wire held, and the
-# splice of that wiring into the edited database.
+# splice of that wiring into the edited database; then the clock nets'
+# non-default spacing beside the new wires.
 $(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/release-proof.txt $(ECO_DIR)/eco.sha $(ICG_LIBERTY)
 	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$(ECO_DIR)/eco_edit.odb OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash \
 		-threads $(THREADS) -exit -log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
@@ -103,7 +104,19 @@ $(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/release-pro
 		flow/maradi_opn/gating_enable_route.tcl > /dev/null
 	INPUT_DB=$(ECO_DIR)/eco_edit.odb OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) \
 		-exit -log $(ECO_DIR)/eco_splice.log flow/maradi_opn/gating_enable_splice.tcl > /dev/null
+	INPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads 1 -exit -log $(ECO_DIR)/eco_ndr.log \
+		flow/maradi_opn/gating_enable_ndr.tcl > /dev/null || { rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/gating_enable_eco.txt
+
+# Bad case of the non-default spacing check: at twenty times each rule's
+# spacing the new wires cannot pass.
+.PHONY: gating-ndr-bad
+gating-ndr-bad: $(ECO_DIR)/eco.odb
+	if SCALE=20 INPUT_DB=$< OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads 1 -exit \
+		-log $(ECO_DIR)/eco_ndr_bad.log flow/maradi_opn/gating_enable_ndr.tcl > /dev/null; then \
+		echo "FLOW-FAIL the non-default spacing check passed at twenty times the rule"; exit 1; fi
+	grep '^FLOW-FAIL gating eco: [0-9]* pairs of shapes closer than the non-default spacing' $(ECO_DIR)/eco_ndr_bad.log
+	@echo "gating_enable_ndr: bad case failed as expected"
 
 $(ECO_DIR)/final.sha: FORCE
 	$(call stamp,$(BACKEND_LIB) flow/lib/final.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
@@ -146,7 +159,7 @@ $(ECO_DIR)/final/maradi_opn.gds: $(ECO_DIR)/final/maradi_opn.odb $(ECO_DIR)/fina
 signoff-eco: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v | signoff-top
 	signoff run signoff/maradi_opn_eco.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn_eco
 
-signoff: release-proof release-proof-bad signoff-eco
+signoff: release-proof release-proof-bad signoff-eco gating-ndr-bad
 
 # THE CHANGED PATHS
 # CTRL bit 0's register to the eight enable registers, and each mode's worst
