@@ -59,8 +59,9 @@ $(ECO_DIR)/release-proof.txt: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_
 	@cat $@
 
 # The bad case reads a copy of the top's build in which one cell of the
-# final DEF has moved by one site and the routing stage's setup figure
-# differs. It must fail on the top and name the routing stage.
+# final DEF has moved by one site (the DEF's lines are indented, and the
+# moved cell is the first placed one) and the routing stage's setup figure
+# differs. It must fail on the top's DEF and name the routing stage.
 RELEASE_BAD := $(ECO_DIR)/release-proof-bad
 release-proof-bad: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
 	rm -rf $(RELEASE_BAD)
@@ -70,10 +71,11 @@ release-proof-bad: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
 	rm $(RELEASE_BAD)/maradi_opn/route.log
 	sed -E '0,/^route (SS|FF): setup wns/s/(^route (SS|FF): setup wns )([0-9.-]+)/\1999.9/' build/maradi_opn/route.log \
 		> $(RELEASE_BAD)/maradi_opn/route.log
-	awk '!done && /^- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-3) += 54; done = 1 } { print }' build/maradi_opn/final/maradi_opn.def \
+	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) += 54; done = 1 } { print }' build/maradi_opn/final/maradi_opn.def \
 		> $(RELEASE_BAD)/maradi_opn/final/maradi_opn.def
 	if python3 scripts/release_proof.py check $(RELEASE_RECORD) $(RELEASE_BAD) > $(RELEASE_BAD).log 2>&1; then \
 		echo "RELEASE-FAIL release_proof.py passed a changed DEF"; exit 1; fi
+	grep '^RELEASE-FAIL maradi_opn: final DEF ' $(RELEASE_BAD).log
 	grep '^RELEASE-FAIL maradi_opn: first differing stage route$$' $(RELEASE_BAD).log
 	@echo "release_proof: bad case failed as expected"
 

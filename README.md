@@ -169,7 +169,9 @@ timing across the hierarchy at SS and FF in both modes (`make flat-timing`, with
 cases in `make flat-timing-bad`), and the targets that the command does not measure
 (`make targets`, with its bad case in `make targets-bad`). It then proves the rebuilt
 release-1.0 DEFs against `flow/release-1.0.figures` (`make release-proof`, with its bad
-case in `make release-proof-bad`), makes the release 1.1 ECO (`make eco-release`), signs it
+case in `make release-proof-bad`), makes the release 1.1 ECO (`make eco-release`: the edit,
+the two touched nets routed with every other wire held, the splice of their wiring and the
+clock nets' non-default spacing beside it, with its bad case in `make gating-ndr-bad`), signs it
 off (`build/signoff/maradi_opn_eco`), and runs the same scripts on it
 (`make release-checks TOP_FINAL=build/maradi_opn_eco/final
 TOP_DESIGN=designs/maradi_opn_eco.json TOP_SIGNOFF=build/signoff/maradi_opn_eco`), the
