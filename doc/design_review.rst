@@ -176,17 +176,21 @@ checks by their name in the sign-off report.
        the release-1.0 commit are committed. make stops before the ECO when a rebuilt DEF
        differs, naming the level and the first stage whose figures differ.
      - ``make release-proof``, which fails on rebuild-1 (its top differs from the release
-       from the routing stage on), and ``make release-proof-bad``, in which a changed DEF
-       must fail and name its stage. The clean ``make signoff`` of release 1.1 is not run.
+       from the routing stage on), and ``make release-proof-bad``, in which a DEF with one
+       cell moved must fail on the DEF and name its stage (its first form moved no cell and
+       passed against a matching record, eco-trial-4). The clean ``make signoff`` of
+       release 1.1 is not run.
    * - DR-21
      - The final stage fills every gap and the top's core is 81% used, so an ECO that locks
        every existing instance cannot legalize a new cell.
      - medium
      - The ECO removes the fillers of one run beside the loads, places its inverter there and
-       routes the touched nets, and the final stage refills every gap before extraction and
-       streaming.
-     - The ECO configuration's ``placement``, ``frozen``, ``routing``, ``drc`` and ``lvs``
-       checks, passed in eco-trial-1 (not a release run).
+       routes the touched nets with every other wire held (a scratch session from DEF in
+       which the other nets are special), and the final stage refills every gap before
+       extraction and streaming.
+     - The ECO configuration's ``placement``, ``frozen`` (2 nets rerouted), ``routing``,
+       ``drc`` and ``lvs`` checks, passed in eco-trial-3 and eco-trial-4 (not release runs),
+       and the stage's own non-default spacing check with its bad case.
    * - DR-22
      - Flat timing, the targets, the clock and gate-enable reports, scan shift, the four-state
        check and ``make handoff`` read the release-1.0 database or ``rtl/``, so release 1.1
@@ -195,9 +199,9 @@ checks by their name in the sign-off report.
      - Each takes its database, netlist and design list as make variables that default to
        release 1.0's. ``make signoff`` runs them on the ECO, and ``make handoff`` builds
        release 1.1's views from the ECO's database.
-     - The clean ``make signoff`` and ``make handoff`` of release 1.1 (not run yet). Each
-       script ran on release 1.0's rebuild and, as a stand-in, on a copy of it in the ECO's
-       folder.
+     - The clean ``make signoff`` and ``make handoff`` of release 1.1 (not run yet). In
+       eco-trial-4 (not a release) each script, its bad case and ``make handoff`` ran through
+       make on the ECO made from rebuild-1's database, and passed.
    * - DR-23
      - The interface and the integration notes gave ``CTRL`` as 0 after reset with gating on,
        and nothing told software to enable gating.

@@ -81,9 +81,10 @@ Supplies and static drop
 - The block draws 167.3 mW at TT on the bench's sustained workload, the four partitions
   14.46 mW each of it (release-1.0). The SRAM has a typical view only, so power and drop
   are estimates.
-- Release 1.1 at the same workload drew 167.5 mW with gating enabled and 167.75 mW with
-  every gate held open, as before software sets ``gating_enable`` (eco-trial-1, the ECO on
-  a rebuild of release 1.0 that is not the released database). The workload keeps every
+- Release 1.1 at the same workload drew 167.47 mW with gating enabled and 167.75 mW with
+  every gate held open, as before software sets ``gating_enable`` (eco-trial-4, the ECO on
+  a rebuild of release 1.0 that is not the released database; eco-trial-1 gave 167.5 mW
+  and 167.75 mW). The workload keeps every
   region busy, so gating saves little there; an idle block saves the clock power of
   its gated branches.
 - The grid was sized from the current (specification, Supplies): each SRAM draws about

@@ -1,5 +1,5 @@
 eco-trial-3: the gating_enable ECO with every other wire held
-===========================================================
+=============================================================
 
 A trial of release 1.1's ECO stage on rebuild-1's final database, not a release: ``make``
 stops before the ECO on this machine, because rebuild-1's top is not the released database

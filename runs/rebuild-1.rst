@@ -1,5 +1,5 @@
 rebuild-1: release 1.0 rebuilt on this machine, the top differs from the release
-===============================================================================
+================================================================================
 
 ``make -k signoff RECORD=--record`` from a fresh clone of commit 8dfadad with an empty
 build folder, on the Makefile's pinned thread counts, started 14:56 and ended about 17:55

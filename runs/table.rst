@@ -325,6 +325,30 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (ECO route)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - eco-trial-3
+     - ``maradi_opn``
+     - release 1.1 ECO on rebuild-1's final database, outside make: the two touched nets
+       routed with every other wire held (2 nets rerouted, 38 before); final stage, stream
+       and the ECO configuration's sign-off run, not recorded
+     - +35.8 (final stage), +30.8 (sign-off)
+     - 0
+     - +6.6 at SS, +4.7 at FF (final stage); +4.7 (sign-off)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
+   * - eco-trial-4
+     - ``maradi_opn``
+     - the release 1.1 chain through make on a copy of rebuild-1's build, with the top's
+       hash changed in that clone only: ECO, sign-off run, release checks, changed paths,
+       power with the gates open, hand-off; not a release
+     - +30.8 (sign-off), +30.6 (flat)
+     - 0
+     - +4.7 (sign-off), +4.7 (flat, FF)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

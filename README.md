@@ -33,25 +33,37 @@ Closed so far:
 - The bench patch: on the patched copy all twelve runs pass, coverage is 100% of lines and
   branches, and 30 of 30 and 18 of 20 mutants are caught (CI runs its lock, design and
   bench checks).
-- The project's checks and `make handoff` take the release as make variables and run on
-  the ECO in `make signoff` (design review DR-22).
-- The ECO script, tried outside make on rebuild-1's database (eco-trial-1 and eco-trial-2):
-  one inverter on two fillers' sites beside the AND3 that starts the gate-enable logic, no
-  routing violation; equivalence with the resynthesized patched RTL, `rtl`, `frozen`,
-  `routing`, `drc`, `lvs`, `slack`, coverage and mutants pass there. The eight changed
-  paths lose about 15 ps at SS and keep at least +135.7 ps of setup; power at the workload
-  is 167.5 mW gated and 167.75 mW with the gates held open.
+- The ECO stage holds every wire but its own: the edit session inserts the inverter, a
+  scratch session read from DEF routes only the two touched nets with every other net made
+  special, and their wiring is spliced into the edited database, which must write it out
+  exactly as routed (`flow/maradi_opn/gating_enable_route.tcl`, `gating_enable_splice.tcl`).
+  On rebuild-1's database (eco-trial-3) `frozen` gives 1 cell added, none removed, resized
+  or moved, and 2 nets rerouted, against 38 when the router worked on the whole top; the
+  stage takes about a minute instead of 23. A check of its own measures the clock nets'
+  non-default spacing beside the new wires, which sign-off does not judge (closest 431 nm,
+  rule 36 nm). `signoff/pending` is empty.
+- The chain after release 1.0, through make (eco-trial-4, on a copy of rebuild-1's build
+  with the top's hash changed in that clone only, so not a release): the ECO, its sign-off
+  run (28 passed; failed only on rebuild-1's own slew pin, the pending row since removed and
+  the missing record row), every project check on the ECO with its bad case (flat timing SS
+  func +30.6 ps setup and +6.6 ps hold, FF +4.7 ps hold; scan shift through all fourteen
+  chains; four-state check; targets; clock and gate-enable reports; pin order), the
+  changed paths (13.7 ps slower at SS, worst +137.2 ps setup to `port_enable[3]`), power at
+  the workload (167.47 mW gated, 167.75 mW with the gates held open) and `make handoff`
+  (36 files). It also found that `make release-proof-bad` moved no cell in the DEF; that is
+  fixed.
 
 Open:
 
 - **The ECO's start.** `make` must prove that its rebuild of release 1.0 is the released
   database before the ECO (DR-20). On this machine the partition repeats the release's DEF,
   but the top differs from the routing stage on and fails `electrical` by 3.2 ps of slew on
-  one pin (rebuild-1). `make signoff` therefore stops before the ECO here, and no cause was
-  found in the flow. Release 1.1 has no sign-off run and no targets table of its own yet.
-- **Rewired neighbours.** The ECO's detailed route also rewires 36 nets near the clock root
-  beside the inserted inverter, so the goal of two nets routed again fails (38); it stands
-  in `signoff/pending`.
+  one pin (rebuild-1). The routing stage repeats itself here exactly whatever the folder,
+  the environment, the thread count or the processor count that the tool reads
+  (rebuild-1), and the release run's log and databases no longer exist, so the cause is
+  not found. `make signoff` therefore stops before the ECO here. Release 1.1 needs either
+  release 1.0's database or a machine that rebuilds it; it has no sign-off run and no
+  targets table of its own yet.
 
 ## Release 1.0
 
