@@ -91,7 +91,8 @@ $(ECO_DIR)/final.sha $(ECO_DIR)/final/maradi_opn.odb: private override THREADS =
 
 $(ECO_DIR)/eco.sha: FORCE
 	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/gating_enable_route.tcl \
-		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/gating_enable_ndr.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
+		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/gating_enable_ndr.tcl \
+		flow/maradi_opn/gating_enable_lib.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
 		flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
 
 # Three sessions: the edit on the released database, the touched nets'

@@ -14,14 +14,13 @@
 
 source flow/lib/checks.tcl
 set out_dir $::env(OUT_DIR)
+source flow/maradi_opn/gating_enable_lib.tcl
 set scale [expr {[info exists ::env(SCALE)] ? $::env(SCALE) : 1}]
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-set handle [open $out_dir/gating_enable_nets.txt]
-set touched [split [string trim [read $handle]] \n]
-close $handle
+set touched [touched_nets]
 
 # Routing-layer rectangles of a net's wire: segments, and each via's
 # metal at its place.
@@ -29,27 +28,18 @@ proc metal {net} {
     set rectangles {}
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        while {[$iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {[$layer getType] ne "ROUTING"} continue
-                    lappend rectangles [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-                }
-            } else {
-                lappend rectangles [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax]]
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                lappend rectangles [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                    [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
             }
+        } else {
+            lassign $shape kind layer xl yl xh yh
+            lappend rectangles [list [$layer getName] $xl $yl $xh $yh]
         }
     }
     return $rectangles
@@ -93,10 +83,9 @@ if {$ruled == 0 || $pairs == 0} { fail "gating eco: no shape of a net with a non
 lassign $worst margin gap spacing layer_name neighbour
 set line [format "non-default spacing: %d nets with a rule, closest %s shape %.0f nm from the new wires on %s (rule %.0f nm), %d below the rule" \
     $ruled $neighbour $gap $layer_name $spacing $misses]
-puts "gating eco: $line"
 if {$scale == 1} {
-    set handle [open $out_dir/gating_enable_eco.txt a]
-    puts $handle $line
-    close $handle
+    note $line
+} else {
+    puts "gating eco: $line"
 }
 if {$misses} { fail "gating eco: $misses pairs of shapes closer than the non-default spacing" }

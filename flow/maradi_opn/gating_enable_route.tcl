@@ -18,14 +18,7 @@ source flow/$design/setup.tcl
 source flow/lib/checks.tcl
 set_thread_count $::env(THREADS)
 set out_dir $::env(OUT_DIR)
-
-proc note {line} {
-    global out_dir
-    puts "gating eco: $line"
-    set handle [open $out_dir/gating_enable_eco.txt a]
-    puts $handle $line
-    close $handle
-}
+source flow/maradi_opn/gating_enable_lib.tcl
 
 foreach lef [lsort -dictionary [glob -directory $out_dir/gating_enable_lef *.lef]] {
     read_lef $lef
@@ -34,9 +27,7 @@ read_def $out_dir/gating_enable_edit.def
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
-set handle [open $out_dir/gating_enable_nets.txt]
-set touched [split [string trim [read $handle]] \n]
-close $handle
+set touched [touched_nets]
 foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL"} { fail "gating eco: touched net $name is not in the edit DEF" }
@@ -48,29 +39,20 @@ foreach name $touched {
 # net, on the same layer or via, at the same place.
 set held 0
 set shapes 0
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getName] in $touched} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
-        set iterator [odb::dbWirePathItr]
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    odb::dbSBox_create $swire $via $x $y NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape kind layer xl yl xh yh
+                odb::dbSBox_create $swire $layer $xl $yl $xh $yh NONE
             }
+            incr shapes
         }
         odb::dbWire_destroy $wire
     }

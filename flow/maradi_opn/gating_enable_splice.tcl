@@ -11,22 +11,13 @@
 source flow/lib/checks.tcl
 set_thread_count $::env(THREADS)
 set out_dir $::env(OUT_DIR)
-
-proc note {line} {
-    global out_dir
-    puts "gating eco: $line"
-    set handle [open $out_dir/gating_enable_eco.txt a]
-    puts $handle $line
-    close $handle
-}
+source flow/maradi_opn/gating_enable_lib.tcl
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-set handle [open $out_dir/gating_enable_nets.txt]
-set touched [split [string trim [read $handle]] \n]
-close $handle
+set touched [touched_nets]
 
 # The NETS statements of the touched nets, each as a list of tokens.
 proc routed_statements {path names} {
