@@ -47,6 +47,12 @@ The picture shows the 12 um around the inverter, with the two nets selected: the
 net keeps its other four pins and reaches the inverter's input one row down; the inverter's
 output runs to the AND3.
 
+The splice's own comparison was seen to fail, by hand on this database's edit (commit
+21898ef): a copy of the splice session that drops each patch (``RECT``) stopped with
+``FLOW-FAIL gating eco: _08082_'s wiring in the spliced database differs from the routed
+DEF``, and a routed DEF in which one via of ``_08082_`` was renamed stopped with ``via
+VIA23_NOT_A_VIA is neither the technology's nor the block's``; neither wrote a database.
+
 Non-default spacing
 -------------------
 
