@@ -117,6 +117,10 @@ also requires the top's DEF to be named; run again in this clone it failed as it
     RELEASE-FAIL maradi_opn: first differing stage route
     release_proof: bad case failed as expected
 
+After the sessions' shared procedures moved into ``flow/maradi_opn/gating_enable_lib.tcl``
+(commit 21898ef), ``make eco-release gating-ndr-bad`` in the same clone made the ECO again in
+3 minutes: the same summary, the same final DEF (60239497...cbcc8), and the bad case failed.
+
 Not done
 --------
 
