@@ -1,5 +1,5 @@
 # RELEASE 1.1
-# The gating_enable change as an ECO on the release-1.0 database. rtl/ and
+# The gating_enable change as an ECO on the base's routed database. rtl/ and
 # tb/ stay as released; eco/rtl.patch and eco/tb.patch are applied to a copy
 # in build/maradi_opn_eco/src, which designs/maradi_opn_eco.json lists.
 ECO_DIR := build/maradi_opn_eco
@@ -35,35 +35,16 @@ $(ECO_DIR)/synth/maradi_opn.v: $(ECO_DIR)/synth/inputs.sha
 	DESIGN=maradi_opn OUT_DIR=$(@D) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(@D)/yosys.log -c flow/lib/synth.tcl
 	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(@D)/stat.txt
 
-# RELEASE 1.0 PROOF
-# The ECO edits the released database, so the rebuilt final DEFs of both
-# levels must equal those of the release run before it starts. The record
-# also holds every stage's summary, so that a difference is traced to the
-# first stage where the figures part.
-RELEASE_RECORD := flow/release-1.0.figures
-RELEASE_DEFS := build/opn_port/final/opn_port.def build/maradi_opn/final/maradi_opn.def
-
-.PHONY: release-proof release-proof-bad
-release-proof: $(ECO_DIR)/release-proof.txt
-
-build/opn_port/final/opn_port.def: build/opn_port/final/opn_port.odb
-	@test -s $@
-
-build/maradi_opn/final/maradi_opn.def: build/maradi_opn/final/maradi_opn.odb
-	@test -s $@
-
-$(ECO_DIR)/release-proof.txt: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
-	@mkdir -p $(@D)
-	python3 scripts/release_proof.py check $(RELEASE_RECORD) build > $@.out 2>&1 || { cat $@.out; rm -f $@.out; exit 1; }
-	@mv $@.out $@
-	@cat $@
-
-# The bad case reads a copy of the top's build in which one cell of the
-# final DEF has moved by one site (the DEF's lines are indented, and the
-# moved cell is the first placed one) and the routing stage's setup figure
-# differs. It must fail on the top's DEF and name the routing stage.
+# THE BASE'S PROOF, BAD CASE
+# The ECO starts only after base-ready (flow/base.mk). Its bad case reads a
+# copy of the top's build in which one cell of the final DEF has moved by
+# one site (the DEF's lines are indented, and the moved cell is the first
+# placed one) and the routing stage's setup figure differs, against this
+# run's own record of its base. With --release it must stop and name the
+# routing stage; as a rehearsal it must go on and say so.
 RELEASE_BAD := $(ECO_DIR)/release-proof-bad
-release-proof-bad: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
+.PHONY: release-proof-bad
+release-proof-bad: | base-ready
 	rm -rf $(RELEASE_BAD)
 	mkdir -p $(RELEASE_BAD)/maradi_opn/final
 	ln -s $(abspath build/opn_port) $(RELEASE_BAD)/opn_port
@@ -73,14 +54,18 @@ release-proof-bad: $(RELEASE_DEFS) $(RELEASE_RECORD) scripts/release_proof.py
 		> $(RELEASE_BAD)/maradi_opn/route.log
 	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) += 54; done = 1 } { print }' build/maradi_opn/final/maradi_opn.def \
 		> $(RELEASE_BAD)/maradi_opn/final/maradi_opn.def
-	if python3 scripts/release_proof.py check $(RELEASE_RECORD) $(RELEASE_BAD) > $(RELEASE_BAD).log 2>&1; then \
-		echo "RELEASE-FAIL release_proof.py passed a changed DEF"; exit 1; fi
+	if python3 scripts/release_proof.py proof build/base/base.figures $(RELEASE_BAD) $(RELEASE_BAD)/release release $(BASE_RELEASE) \
+		> $(RELEASE_BAD).log 2>&1; then echo "RELEASE-FAIL release_proof.py let a changed base through with --release"; exit 1; fi
 	grep '^RELEASE-FAIL maradi_opn: final DEF ' $(RELEASE_BAD).log
 	grep '^RELEASE-FAIL maradi_opn: first differing stage route$$' $(RELEASE_BAD).log
-	@echo "release_proof: bad case failed as expected"
+	python3 scripts/release_proof.py proof build/base/base.figures $(RELEASE_BAD) $(RELEASE_BAD)/rehearsal rehearsal $(BASE_RELEASE) \
+		> $(RELEASE_BAD)-rehearsal.log 2>&1
+	grep -q '^base: rehearsal, not a release: the base differs' $(RELEASE_BAD)/rehearsal/base.txt
+	grep -q '^maradi_opn: first differing stage route$$' $(RELEASE_BAD)/rehearsal/base.txt
+	@echo "release_proof: bad case stopped with --release and went on as a rehearsal, as expected"
 
 # GATING ENABLE ECO
-# flow/maradi_opn/gating_enable_eco.tcl edits the released final database,
+# flow/maradi_opn/gating_enable_eco.tcl edits the base's final database,
 # and the final stage of flow/lib/final.tcl refills, extracts and writes the
 # views of the result into $(ECO_DIR)/final.
 .PHONY: eco-release
@@ -99,7 +84,7 @@ $(ECO_DIR)/eco.sha: FORCE
 # routing in a scratch session from DEF with every other wire held, and the
 # splice of that wiring into the edited database; then the clock nets'
 # non-default spacing beside the new wires.
-$(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/release-proof.txt $(ECO_DIR)/eco.sha $(ICG_LIBERTY)
+$(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/eco.sha $(ICG_LIBERTY) | base-ready
 	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$(ECO_DIR)/eco_edit.odb OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash \
 		-threads $(THREADS) -exit -log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
 	$(call sdc_clean,$(ECO_DIR)/eco.log)
@@ -130,13 +115,14 @@ $(ECO_DIR)/final/maradi_opn.odb: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.sha
 		-log $(ECO_DIR)/final.log flow/lib/final.tcl > /dev/null
 	$(call sdc_clean,$(ECO_DIR)/final.log)
 	@grep -E '^final (SS|FF|cells)' $(ECO_DIR)/final.log
+	$(call electrical_clean,$(ECO_DIR)/final.log)
 
 $(ECO_DIR)/final/maradi_opn.def $(ECO_DIR)/final/maradi_opn.v $(ECO_DIR)/final/maradi_opn_ss.spef \
 		$(ECO_DIR)/final/maradi_opn_ff.spef: $(ECO_DIR)/final/maradi_opn.odb
 	@test -s $@
 
 # STREAM
-# As for release 1.0 (flow/backend.mk): the partition's GDS is merged, the
+# As for the base (flow/base.mk): the partition's GDS is merged, the
 # register file stays an empty cell, and any warning fails the stream.
 ECO_MACRO_LEFS := $(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef
 
@@ -155,14 +141,21 @@ $(ECO_DIR)/final/maradi_opn.gds: $(ECO_DIR)/final/maradi_opn.odb $(ECO_DIR)/fina
 		echo "FLOW-FAIL stream of $@ has errors or warnings"; rm -f $@; exit 1; fi
 
 # SIGN-OFF OF RELEASE 1.1
-# After both levels of release 1.0, whose databases the ECO starts from and
+# After both levels of the base, whose databases the ECO starts from and
 # whose partition it keeps. make -k signoff RECORD="--record --release"
-# gives every configuration the release bars.
-.PHONY: signoff-eco
-signoff-eco: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v | signoff-top
-	signoff run signoff/maradi_opn_eco.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn_eco
+# gives every configuration the release bars. The run writes the ECO's pass
+# marker as the base's runs do (flow/base.mk), and the hand-off of release
+# 1.1 needs it.
+.PHONY: signoff-eco eco-pass
+signoff-eco: $(ECO_DIR)/final/maradi_opn.gds $(ECO_DIR)/synth/maradi_opn.v | base-ready
+	$(call signoff_run,maradi_opn_eco,$(ECO_DIR)/final,maradi_opn)
 
-signoff: release-proof release-proof-bad signoff-eco gating-ndr-bad
+eco-pass:
+	@test -s $(PASS_DIR)/maradi_opn_eco || { echo "FLOW-FAIL release 1.1 has no pass marker"; exit 1; }
+	@tail -n 2 $(PASS_DIR)/maradi_opn_eco | sha256sum --check --quiet \
+		|| { echo "FLOW-FAIL release 1.1's final files changed since its pass marker"; exit 1; }
+
+signoff: base-ready release-proof-bad signoff-eco gating-ndr-bad
 
 # THE CHANGED PATHS
 # CTRL bit 0's register to the eight enable registers, and each mode's worst
@@ -171,7 +164,7 @@ GATING_REPORTS := $(foreach dir,build/maradi_opn/final $(ECO_DIR)/final,$(foreac
 .PHONY: gating-paths
 gating-paths: $(GATING_REPORTS)
 
-$(GATING_REPORTS): %.rpt: $$(dir $$*)maradi_opn.odb flow/maradi_opn/gating_enable_report.tcl $(ICG_LIBERTY)
+$(GATING_REPORTS): %.rpt: $$(dir $$*)maradi_opn.odb flow/maradi_opn/gating_enable_report.tcl $(ICG_LIBERTY) | base-ready
 	FINAL_DIR=$(patsubst %/,%,$(dir $*)) MODE=$(subst .,,$(suffix $*)) REPORT=$@ THREADS=2 \
 		openroad -no_init -no_splash -threads 2 -exit -log $*.log flow/maradi_opn/gating_enable_report.tcl > /dev/null
 	@cat $@

@@ -4,7 +4,7 @@
 # netlist, each copy with its own SPEF, at SS and FF in both modes. They run
 # in OpenSTA's sta, because OpenROAD flattens the netlist into its database
 # and read_spef -path needs the copies kept as instances.
-# The top is the release's (TOP_FINAL, flow/top.mk). Other inputs, such as
+# The top is the release's (TOP_FINAL, flow/checks.mk). Other inputs, such as
 # a sign-off run's layout/final.v and parasitics/SS.spef, are named by
 # FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PORT_NETLIST and FLAT_PORT_SPEF in
 # the environment.
@@ -22,7 +22,7 @@ flat_suffix = $(if $(filter FF,$(call flat_corner,$(1))),ff,ss)
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 
 # The final stage writes each corner's SPEF beside its database. The
-# netlists have their rules in flow/backend.mk.
+# netlists have their rules in flow/base.mk.
 build/maradi_opn/final/maradi_opn_ss.spef build/maradi_opn/final/maradi_opn_ff.spef: build/maradi_opn/final/maradi_opn.odb
 	@test -s $@
 

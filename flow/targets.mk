@@ -1,8 +1,8 @@
 # PROJECT TARGETS
 # The requirements' targets that the sign-off does not measure, on both final
 # databases, the top's clock reports and each level's full sign-off run. The
-# top is the release's (TOP_FINAL and TOP_SIGNOFF, flow/top.mk), the
-# partition release 1.0's. The top's clock reports take each partition as a
+# top is the release's (TOP_FINAL and TOP_SIGNOFF, flow/checks.mk), the
+# partition the base's. The top's clock reports take each partition as a
 # region with the insertion of its final view.
 TARGETS_OUT := $(RELEASE_OUT)/targets
 TARGETS_CLOCKS := $(TARGETS_OUT)/core_clk.clock.rpt $(TARGETS_OUT)/cfg_clk.clock.rpt

@@ -9,9 +9,12 @@ build file's path stands for the environment variable NAME. The files are
 copied, and the manifest (FOLDER/MANIFEST.tsv) gives each file's size,
 SHA-256, source, note, the commit of the working tree (with "+changes" where
 tracked files differ from it), the release named by the environment
-variable RELEASE and the run named by RUN. A source that is missing or
-empty, a file in FOLDER that is not listed, a variable that is not set, or a
-missing RELEASE or RUN fails with MANIFEST-FAIL.
+variable RELEASE, the base that built it (BASE, the first line of the
+base's proof) and the run named by RUN. A base that is not a release makes
+the release a rehearsal. A source that is missing or empty, a file in
+FOLDER that is not listed, a variable that is not set, a missing RELEASE,
+BASE or RUN, or a base release that RELEASE cannot be built on fails with
+MANIFEST-FAIL.
 """
 import hashlib
 import os
@@ -19,6 +22,10 @@ import re
 import shutil
 import subprocess
 import sys
+
+
+# The base release that each release is built on
+BASE_OF = {"1.0.1": "1.0.1", "1.1": "1.0.1"}
 
 
 def fail(message):
@@ -43,6 +50,15 @@ def main(argv):
     release = os.environ.get("RELEASE", "")
     if not release:
         fail("RELEASE names no release")
+    base = os.environ.get("BASE", "")
+    if not base.startswith("base: "):
+        fail(f"BASE names no base: '{base}'")
+    base = base[len("base: "):]
+    named = re.match(r"release ([0-9.]+),", base)
+    if named and named.group(1) != BASE_OF.get(release):
+        fail(f"release {release} is not built on release {named.group(1)}")
+    if not named:
+        release = f"{release} rehearsal, not a release"
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                                 check=True).stdout.strip()
@@ -78,9 +94,9 @@ def main(argv):
         if not os.path.isfile(full) or os.path.getsize(full) == 0:
             fail(f"{path} is missing or empty")
         digest = hashlib.sha256(open(full, "rb").read()).hexdigest()
-        rows.append([path, str(os.path.getsize(full)), digest, source, release, run, commit, note])
+        rows.append([path, str(os.path.getsize(full)), digest, source, release, base, run, commit, note])
     with open(os.path.join(folder, "MANIFEST.tsv"), "w") as handle:
-        handle.write("\t".join(["file", "bytes", "sha256", "source", "release", "run", "commit", "note"]) + "\n")
+        handle.write("\t".join(["file", "bytes", "sha256", "source", "release", "base", "run", "commit", "note"]) + "\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
     estimates = sum(1 for row in rows if row[-1].startswith("estimate"))

@@ -1,10 +1,10 @@
 # RELEASES
 # The project's checks and the hand-off read one release of the top: its
-# final folder, design list and sign-off run, release 1.0's unless set. The
-# partition is release 1.0's in every release. Release 1.0's outputs keep
-# their paths under build; those of another release take the same paths
-# under the folder that holds its final folder, so that no release
-# overwrites another's.
+# final folder, design list and sign-off run, the base's (release 1.0.1)
+# unless set. The partition is the base's in every release. The base's
+# outputs keep their paths under build; those of another release take the
+# same paths under the folder that holds its final folder, so that no
+# release overwrites another's.
 TOP_FINAL ?= build/maradi_opn/final
 TOP_DESIGN ?= designs/maradi_opn.json
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/maradi_opn
@@ -19,48 +19,14 @@ TOP_CHECK_DIR := $(RELEASE_OUT)/maradi_opn
 
 # Each release's settings, for make handoff and for a caller of the checks:
 #   $(MAKE) release-checks $(release_1.1)
-release_1.0 = TOP_FINAL=build/maradi_opn/final TOP_DESIGN=designs/maradi_opn.json TOP_SIGNOFF=$(SIGNOFF_OUT)/maradi_opn
+release_1.0.1 = TOP_FINAL=build/maradi_opn/final TOP_DESIGN=designs/maradi_opn.json TOP_SIGNOFF=$(SIGNOFF_OUT)/maradi_opn
 release_1.1 = TOP_FINAL=build/maradi_opn_eco/final TOP_DESIGN=designs/maradi_opn_eco.json TOP_SIGNOFF=$(SIGNOFF_OUT)/maradi_opn_eco
-
-# TOP CLOCK TREE
-# The planned trunk, the leaf trees and the partition's repair. These rules
-# take the place of the pattern rules in flow/backend.mk for the top. The
-# partition views are stamped too, because the trunk balances against their
-# clock insertion.
-TOP_CTS_FILES := flow/lib/cts_top.tcl flow/lib/trunk.tcl flow/lib/icg_liberty.sh flow/lib/corners.tcl flow/lib/session.tcl \
-	flow/lib/checks.tcl flow/lib/stage_report.tcl flow/lib/repair.tcl scripts/clock_report.tcl \
-	scripts/gate_enable_report.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/clock.tcl flow/maradi_opn/eco.tcl \
-	flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS)
-
-# SEQUENTIAL LIBERTY WITHOUT THE ICG CONDITION
-# Read by every back-end session of the top (flow/maradi_opn/tree.tcl) and
-# by flat timing; flow/lib/icg_liberty.sh gives the reason.
-ICG_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,build/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
-$(ICG_LIBERTY): build/liberty/%: flow/lib/icg_liberty.sh
-	flow/lib/icg_liberty.sh $(FLOW_HOME)/platforms/asap7/lib/NLDM/$* $@
-
-build/maradi_opn/cts.odb build/maradi_opn/hold.odb build/maradi_opn/route.odb build/maradi_opn/eco_shift.odb \
-	build/maradi_opn/eco.odb build/maradi_opn/final/maradi_opn.odb: $(ICG_LIBERTY)
-
-# One thread count for every run of a stage, so that runs repeat. The
-# setting is private, so that a stage built on the way keeps its own count.
-build/maradi_opn/cts.sha build/maradi_opn/cts.odb build/maradi_opn/hold.sha build/maradi_opn/hold.odb gate-enables-top: private override THREADS = 4
-
-.PHONY: cts-top gate-enables-top
-cts-top: build/maradi_opn/cts.odb
-
-build/maradi_opn/cts.sha: FORCE $(PORT_FINAL_VIEWS)
-	$(call stamp,$(TOP_CTS_FILES))
-
-build/maradi_opn/cts.odb: build/maradi_opn/scan.odb build/maradi_opn/cts.sha
-	DESIGN=maradi_opn INPUT_DB=$< openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/cts.log flow/lib/cts_top.tcl > /dev/null
-	$(call sdc_clean,build/maradi_opn/cts.log)
-	@grep -E '^cts (SS|FF|cells)|^trunk report|^gate enable report: worst' build/maradi_opn/cts.log
 
 # GATE ENABLES
 # The report alone, on the clock stage's database. The bad case reads the
 # partition, which has no regional gate, and must fail.
+.PHONY: gate-enables-top
+gate-enables-top: private override THREADS = 4
 gate-enables-top: build/maradi_opn/cts.odb
 	DESIGN=maradi_opn openroad -no_init -no_splash -threads $(THREADS) -exit scripts/gate_enable_report.tcl \
 		> build/maradi_opn/gate_enable.log 2>&1 || { tail -5 build/maradi_opn/gate_enable.log; exit 1; }
@@ -71,70 +37,32 @@ gate-enables-top: build/maradi_opn/cts.odb
 	grep -q "gate enable report: 0 regional gates, not 8" build/maradi_opn/gate_enable_bad.log
 	@echo "gate_enable_report: bad case failed as expected"
 
-# TOP ROUTING, FILL, VIEWS AND GDS
-# The pattern rules of flow/backend.mk, with the partition's final views
-# stamped too. The stream merges the partition's GDS; the register file is a
-# model without layout and stays an empty cell.
-build/maradi_opn/hold.sha build/maradi_opn/route.sha build/maradi_opn/final.sha: private VIEW_INPUTS = $(PORT_FINAL_VIEWS)
-build/maradi_opn/hold.sha build/maradi_opn/route.sha build/maradi_opn/final.sha: $(PORT_FINAL_VIEWS)
-build/maradi_opn/route.sha build/maradi_opn/route.odb: private override THREADS = 12
-build/maradi_opn/final.sha build/maradi_opn/final/maradi_opn.odb: private override THREADS = 8
+# FINAL CLOCK REPORTS AND PICTURES
+# $(1) is the design, $(2) the final folder and $(3) the folder of the
+# clock report's log.
+define final_check_rules
+$(2)/core_clk.clock.rpt: $(2)/$(1).odb scripts/clock_report.tcl scripts/clock_report_final.tcl
+	@mkdir -p $(3)
+	DESIGN=$(1) FINAL_DIR=$$(@D) $$(OPENROAD) -log $(3)/clock_report.log scripts/clock_report_final.tcl > /dev/null
+	@cat $$@
 
-# The M5 strap ends in line with partition pins are shortened on the clock
-# stage's database before routing (flow/lib/strap_trim.tcl gives the reason).
-build/maradi_opn/grid.odb: build/maradi_opn/hold.odb flow/lib/strap_trim.tcl
-	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads 1 -exit \
-		-log build/maradi_opn/grid.log flow/lib/strap_trim.tcl > /dev/null
-	@grep '^strap trim' build/maradi_opn/grid.log
+$(2)/$(1).png: $(2)/$(1).odb flow/lib/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=$(1) IMAGE=$$@ openroad -no_init -no_splash -threads $$(THREADS) -gui -exit flow/lib/layout_image.tcl \
+		< /dev/null > $(3)/image.log 2>&1
+	@test -s $$@
+endef
 
-build/maradi_opn/route.odb: build/maradi_opn/grid.odb build/maradi_opn/route.sha
-	DESIGN=maradi_opn INPUT_DB=$< openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/route.log flow/lib/route.tcl > /dev/null
-	$(call sdc_clean,build/maradi_opn/route.log)
-	@grep -E '^route (SS|FF|cells|violations|antenna)' build/maradi_opn/route.log
+$(eval $(call final_check_rules,opn_port,build/opn_port/final,build/opn_port))
+$(eval $(call final_check_rules,maradi_opn,$(TOP_FINAL),$(TOP_CHECK_DIR)))
 
-# ECO ON THE ROUTED DATABASE
-# One session a mode, shift first, then the functional mode, which also
-# reads setup again (flow/lib/route_eco.tcl). Each passes the database
-# through unchanged where nothing misses.
-build/maradi_opn/eco.sha build/maradi_opn/eco_shift.odb build/maradi_opn/eco.odb: private override THREADS = 12
-build/maradi_opn/eco.sha: FORCE $(PORT_FINAL_VIEWS)
-	$(call stamp,$(BACKEND_LIB) flow/lib/route_eco.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/eco.tcl \
-		flow/maradi_opn/tree.tcl constraints/maradi_opn.func.sdc constraints/maradi_opn.shift.sdc $(PORT_FINAL_VIEWS))
-
-build/maradi_opn/eco_shift.odb: build/maradi_opn/route.odb build/maradi_opn/eco.sha
-	rm -f build/maradi_opn/eco_shift_again.log
-	DESIGN=maradi_opn MODE=shift INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_shift_extract.log flow/lib/route_eco.tcl > /dev/null
-	DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_shift.log flow/lib/route_eco.tcl > /dev/null \
-	|| { test -s build/maradi_opn/eco_shift_avoid.txt && DESIGN=maradi_opn MODE=shift INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init \
-		-no_splash -threads $(THREADS) -exit -log build/maradi_opn/eco_shift_again.log flow/lib/route_eco.tcl > /dev/null; }
-	@grep -hE '^eco shift' build/maradi_opn/eco_shift.log
-	@if [ -f build/maradi_opn/eco_shift_again.log ]; then grep -hE '^eco shift' build/maradi_opn/eco_shift_again.log; fi
-
-build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sha
-	rm -f build/maradi_opn/eco_func_again.log
-	DESIGN=maradi_opn MODE=func INPUT_DB=$< EXTRACT=1 openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_func_extract.log flow/lib/route_eco.tcl > /dev/null
-	DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init -no_splash -threads $(THREADS) -exit \
-		-log build/maradi_opn/eco_func.log flow/lib/route_eco.tcl > /dev/null \
-	|| { test -s build/maradi_opn/eco_func_avoid.txt && DESIGN=maradi_opn MODE=func INPUT_DB=$< OUTPUT_DB=$@ openroad -no_init \
-		-no_splash -threads $(THREADS) -exit -log build/maradi_opn/eco_func_again.log flow/lib/route_eco.tcl > /dev/null; }
-	@grep -E '^eco func' build/maradi_opn/eco_func.log
-
-.PHONY: eco-top
-eco-top: build/maradi_opn/eco.odb
-
-$(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco,$(TOP_FINAL),$(TOP_CHECK_DIR)))
+.PHONY: clock-report-port
+clock-report-port: build/opn_port/final/core_clk.clock.rpt
 
 # Every release's final stage writes these beside its database. The rules
 # of the stage give the recipes.
 $(addprefix $(TOP_FINAL)/maradi_opn,.v .def _ss.spef _ff.spef): $(TOP_FINAL)/maradi_opn.odb
 
-.PHONY: route-top final-top clock-report-top
-route-top: build/maradi_opn/route.odb
-final-top: build/maradi_opn/final/maradi_opn.gds
+.PHONY: clock-report-top
 clock-report-top: $(TOP_FINAL)/core_clk.clock.rpt
 
 # SIGN-OFF OF EVERY LEVEL
@@ -142,9 +70,7 @@ clock-report-top: $(TOP_FINAL)/core_clk.clock.rpt
 # The project's own scripts follow: clock and gate-enable reports, scan shift
 # and the four-state reset check on the final netlists, flat timing and the
 # targets that the command does not measure.
-.PHONY: signoff signoff-top scan-shift-final release-checks
-signoff-top: build/maradi_opn/final/maradi_opn.gds | signoff-port
-	signoff run signoff/maradi_opn.toml -j 6 $(RECORD) --out $(SIGNOFF_OUT)/maradi_opn
+.PHONY: signoff scan-shift-final release-checks
 
 # The release's top netlist with the partition's, through the chains that
 # the stitching reported, which no release changes.
@@ -158,8 +84,8 @@ scan-shift-final: build/opn_port/final/opn_port.v $(TOP_FINAL)/maradi_opn.v buil
 # The parts run one after the other, in this order, and make -k signoff runs
 # every part even after one has failed.
 .NOTPARALLEL: signoff
-signoff: signoff-port signoff-top views-top clock-report-port clock-report-top gate-enables-top gate-enables-final \
-	pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad targets targets-bad
+signoff: signoff-port signoff-top eco-func-bad electrical-clean-bad base-inputs-bad views-top clock-report-port clock-report-top \
+	gate-enables-top gate-enables-final pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad targets targets-bad
 
 # CHECKS OF A RELEASE
 # The project's scripts on the release that TOP_FINAL, TOP_DESIGN and
@@ -219,11 +145,14 @@ $(TOP_FINAL)/gate_enable.rpt: $(TOP_FINAL)/maradi_opn.odb scripts/gate_enable_fi
 # HAND-OFF
 # make handoff collects, from the final databases of one release (RELEASE,
 # 1.1 unless set), the views that the chip needs into the release's folder
-# (build/handoff for release 1.0, build/maradi_opn_eco/handoff for 1.1),
-# with a manifest of every file, the release, the run (HANDOFF_RUN) and the
-# commit. It runs make again with the release's settings, so that the views
-# of the release's database are built. The constraints are written plain
-# for each level, mode and corner by flow/lib/handoff_sdc.tcl.
+# (build/handoff for release 1.0.1, build/maradi_opn_eco/handoff for 1.1),
+# with a manifest of every file, the release, the base that built it, the
+# run (HANDOFF_RUN) and the commit. It runs make again with the release's
+# settings, so that the views of the release's database are built. The
+# constraints are written plain for each level, mode and corner by
+# flow/lib/handoff_sdc.tcl. Both releases need the base's proof and pass
+# markers, and release 1.1 the ECO's marker as well. Release 1.0 was built
+# by the flow of its own commit (d4de331) and is made only there.
 RELEASE ?= 1.1
 HANDOFF_DIR := $(RELEASE_OUT)/handoff
 HANDOFF_RUN ?= make-handoff
@@ -242,14 +171,19 @@ $(PORT_HANDOFF_SDC) $(TOP_HANDOFF_SDC):
 
 .PHONY: handoff handoff-release
 handoff:
+	$(if $(filter 1.0,$(RELEASE)),$(error release 1.0 is built only at its own commit, d4de331))
 	$(MAKE) --no-print-directory handoff-release RELEASE=$(RELEASE) \
-		$(or $(release_$(RELEASE)),$(error RELEASE is 1.0 or 1.1, not '$(RELEASE)'))
+		$(or $(release_$(RELEASE)),$(error RELEASE is 1.0.1 or 1.1, not '$(RELEASE)'))
 
 # The file list names the release's files through TOP_FINAL and TARGETS_OUT.
-HANDOFF_ENV = RUN=$(HANDOFF_RUN) RELEASE=$(RELEASE) TOP_FINAL=$(TOP_FINAL) TARGETS_OUT=$(TARGETS_OUT)
+HANDOFF_ENV = RUN=$(HANDOFF_RUN) RELEASE=$(RELEASE) BASE="$$(head -n 1 build/base/base.txt)" TOP_FINAL=$(TOP_FINAL) \
+	TARGETS_OUT=$(TARGETS_OUT)
+handoff-release: | base-pass $(if $(filter 1.1,$(RELEASE)),eco-pass)
 handoff-release: views-top pin-order-top clock-report-top clock-report-port gate-enables-final $(PORT_HANDOFF_SDC) \
 		$(TOP_HANDOFF_SDC) $(TOP_FINAL)/maradi_opn.gds build/opn_port/final/opn_port.gds $$(TARGETS_OUT)/cfg_clk.clock.rpt \
 		flow/handoff.tsv scripts/manifest.py
+	@# The base named by the run's proof must be the one in build now.
+	python3 scripts/release_proof.py check build/base/base.figures build
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR)_bad
 	$(HANDOFF_ENV) python3 scripts/manifest.py $(HANDOFF_DIR) flow/handoff.tsv
 	@# Bad case: a list that names a file the build does not have must fail.
