@@ -1,23 +1,33 @@
 #!/bin/bash
-# Usage: scripts/scan_shift.sh [--bad] [--final] opn_port|maradi_opn
+# Usage: scripts/scan_shift.sh [--bad|--bad-gate] [--final] opn_port|maradi_opn
 # The inputs are read under BUILD_ROOT (build unless set) and the work
 # folders written under SHIFT_OUT (BUILD_ROOT unless set). With --final,
 # TOP_NETLIST names the top's final netlist, that of another release.
 set -euo pipefail
 
 bad=0
+bad_gate=0
 final=0
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --bad) bad=1 ;;
+        --bad-gate) bad_gate=1 ;;
         --final) final=1 ;;
         *) echo "SCAN-FAIL unknown option $1"; exit 1 ;;
     esac
     shift
 done
-design=${1:?usage: scripts/scan_shift.sh [--bad] opn_port|maradi_opn}
+design=${1:?usage: scripts/scan_shift.sh [--bad|--bad-gate] [--final] opn_port|maradi_opn}
 if [[ $design != opn_port && $design != maradi_opn ]]; then
     echo "SCAN-FAIL unknown level $design"
+    exit 1
+fi
+if ((bad && bad_gate)); then
+    echo "SCAN-FAIL --bad and --bad-gate together"
+    exit 1
+fi
+if ((bad_gate)) && [[ $design != maradi_opn ]]; then
+    echo "SCAN-FAIL $design has no regional gate for --bad-gate"
     exit 1
 fi
 build_root=${BUILD_ROOT:-build}
@@ -28,12 +38,25 @@ liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 work=$out_root/$design/shift
 ((final)) && work=${work}_final
 ((bad)) && work=${work}_bad
+((bad_gate)) && work=${work}_bad_gate
 rm -rf "$work"
 mkdir -p "$work"
 
 fail() {
     echo "SCAN-FAIL $*"
     exit 1
+}
+
+# Net on a pin of an instance of a netlist, which may span several lines
+pin_net() {
+    INSTANCE=$1 PIN=$2 awk '$2 == ENVIRON["INSTANCE"] { inside = 1 }
+        inside && match($0, "[.]" ENVIRON["PIN"] "[(][^)]*[)]") {
+            net = substr($0, RSTART + length(ENVIRON["PIN"]) + 2, RLENGTH - length(ENVIRON["PIN"]) - 3)
+            gsub(/^ +| +$/, "", net)
+            print net
+            exit
+        }
+        inside && /\);/ { exit }' "$3"
 }
 
 # NETLISTS
@@ -71,6 +94,63 @@ if ((bad)); then
         { print }
         END { exit cut != 1 }' "$work/$design.v" > "$work/$design.cut.v" || fail "bad case: SI of $name not found once"
     mv "$work/$design.cut.v" "$work/$design.v"
+fi
+
+# REGIONAL GATES
+# The bench reads the eight ICG cells of the top by name, so a clock gate
+# of another name at this level would go unchecked.
+if [[ $design == maradi_opn ]]; then
+    found=$(awk '$1 ~ /^ICG/ { print $2 }' "$work/maradi_opn.v" | sort | tr '\n' ' ')
+    expected=$(for gate in port0 port1 port2 port3 landing0 landing1 landing2 landing3; do
+        echo "\\u_gate_$gate.u_icg"; done | sort | tr '\n' ' ')
+    [[ $found == "$expected" ]] || fail "clock gates of the top are [${found% }], not the eight regional gates"
+fi
+
+# CTRL BIT 0
+# Release 1.0's register is gate_override and release 1.1's gating_enable,
+# which the bench holds at 0 and at 1. The ECO kept the flop's old name and
+# inverts its QN through eco_gating_enable_inv, so that inverter also marks
+# the register as gating_enable.
+gating=0
+defines=()
+plusargs=()
+if [[ $design == maradi_opn ]]; then
+    registers=($(awk '$1 ~ /^SDF/ && $2 ~ /^\\u_regs\.(gate_override|gating_enable)\$/ { print $2 }' "$work/maradi_opn.v"))
+    ((${#registers[@]} == 1)) || fail "CTRL bit 0: ${#registers[@]} flops named u_regs.gate_override or u_regs.gating_enable"
+    register=${registers[0]}
+    qn=$(pin_net "$register" QN "$work/maradi_opn.v")
+    [[ -n $qn ]] || fail "CTRL bit 0: no QN net on $register"
+    inverter_input=$(pin_net eco_gating_enable_inv A "$work/maradi_opn.v")
+    if [[ $register == *gating_enable* ]]; then
+        gating=1
+    elif [[ -n $inverter_input ]]; then
+        [[ $inverter_input == "$qn" ]] || fail "CTRL bit 0: eco_gating_enable_inv reads $inverter_input, not $register's QN $qn"
+        gating=1
+    fi
+    if ((gating)); then
+        place=$(NAME=${register//\\/} awk '$1 == "flop" {
+            name = $4; gsub(/\\/, "", name); if (name == ENVIRON["NAME"]) print $2, $3 }' "$report")
+        [[ $place =~ ^[0-9]+\ [0-9]+$ ]] || fail "CTRL bit 0: $register not once in $report"
+        echo "scan shift: CTRL bit 0 is gating_enable, ${register#\\} at chain ${place% *} flop ${place#* }"
+        echo "assign gating_enable_qn = dut.$register .QN;" > "$work/gating_enable.svh"
+        defines+=(-DGATING_ENABLE "-I$work")
+        plusargs+=("+gating_chain=${place% *}" "+gating_position=${place#* }")
+    else
+        echo "scan shift: CTRL bit 0 is gate_override, ${register#\\}, as in release 1.0, so gating_enable is not held"
+    fi
+fi
+
+# BAD GATE CASE
+# The regional gate of partition 2 has ENA and SE tied low, which must
+# close that gate alone.
+if ((bad_gate)); then
+    echo "bad case: ENA and SE of u_gate_port2.u_icg tied low"
+    awk '$2 == "\\u_gate_port2.u_icg" { inside = 1 }
+        inside { tied += sub(/\.ENA\([^)]*\)/, ".ENA(1\047b0)") + sub(/\.SE\([^)]*\)/, ".SE(1\047b0)") }
+        inside && /\);/ { inside = 0 }
+        { print }
+        END { exit tied != 2 }' "$work/$design.v" > "$work/$design.tied.v" || fail "bad case: ENA and SE of u_gate_port2.u_icg not found once each"
+    mv "$work/$design.tied.v" "$work/$design.v"
 fi
 
 # CELL MODELS
@@ -111,7 +191,6 @@ fi
 
 # BENCH
 sources=(tests/scan/scan_shift_tb.sv "$library/opn_port.sv" "$(realpath "$library/libopn_port.a")")
-defines=()
 if [[ $design == maradi_opn ]]; then
     sources+=(models/fakeregfile_64x64.sv "$work/maradi_opn.v" "${models[@]}")
     defines+=(-DTOP)
@@ -121,7 +200,6 @@ timeout 1200 verilator --binary "${flags[@]}" --top-module scan_shift_tb "${defi
 built=$((SECONDS - start))
 
 # LENGTHS
-plusargs=()
 while read -r keyword chain length rest; do
     [[ $keyword == chain ]] && plusargs+=("+length$chain=$length")
 done < "$report"
@@ -130,8 +208,14 @@ done < "$report"
 start=$SECONDS
 status=0
 timeout 300 "$work/obj/Vscan_shift_tb" "${plusargs[@]}" > "$work/shift.log" 2>&1 || status=$?
-grep -E '^(SCAN-|scan shift:)' "$work/shift.log" || true
+grep -E '^(SCAN-|scan shift)' "$work/shift.log" || true
 echo "scan shift: $design built in $built s, simulated in $((SECONDS - start)) s"
 ((status == 124)) && fail "simulation of $design timed out"
 grep -qE '^scan shift: [0-9]+ passed, 0 failed$' "$work/shift.log" || fail "shift of $design, see $work/shift.log"
+if [[ $design == maradi_opn ]]; then
+    grep -qx 'scan shift gates: 8 passed, 0 failed' "$work/shift.log" || fail "regional gates of $design, see $work/shift.log"
+fi
+if ((gating)); then
+    grep -q '^SCAN-PASS gating_enable: ' "$work/shift.log" || fail "gating_enable of $design, see $work/shift.log"
+fi
 ((status == 0)) || fail "simulation exited with $status, see $work/shift.log"
