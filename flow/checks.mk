@@ -78,21 +78,34 @@ clock-report-top: $(TOP_FINAL)/core_clk.clock.rpt
 scan-shift-final: build/opn_port/final/opn_port.v $(TOP_FINAL)/maradi_opn.v build/opn_port/scan_chains.txt \
 		build/maradi_opn/scan_chains.txt
 	BUILD_ROOT=$(SCAN_ROOT) SHIFT_OUT=$(RELEASE_OUT) SHIFT_JOBS=$(SHIFT_JOBS) scripts/scan_shift.sh --final opn_port
+	@mkdir -p $(TOP_CHECK_DIR)
 	BUILD_ROOT=$(SCAN_ROOT) SHIFT_OUT=$(RELEASE_OUT) TOP_NETLIST=$(TOP_FINAL)/maradi_opn.v SHIFT_JOBS=$(SHIFT_JOBS) \
-		scripts/scan_shift.sh --final maradi_opn
+		scripts/scan_shift.sh --final maradi_opn | tee $(TOP_CHECK_DIR)/scan_shift_final.log
+	$(if $(filter %_eco.json,$(TOP_DESIGN)),grep '^SCAN-PASS gating_enable: ' $(TOP_CHECK_DIR)/scan_shift_final.log)
+
+# A copy of the release's top netlist with the ENA and SE of u_gate_port2's
+# ICG tied low must fail on that gate alone.
+.PHONY: scan-shift-final-bad-gate
+scan-shift-final-bad-gate: scan-shift-final
+	if BUILD_ROOT=$(SCAN_ROOT) SHIFT_OUT=$(RELEASE_OUT) TOP_NETLIST=$(TOP_FINAL)/maradi_opn.v SHIFT_JOBS=$(SHIFT_JOBS) \
+		scripts/scan_shift.sh --final --bad-gate maradi_opn > $(TOP_CHECK_DIR)/scan_shift_bad_gate.log 2>&1; then \
+		echo "SCAN-FAIL scan_shift passed a closed regional gate"; exit 1; fi
+	grep '^SCAN-FAIL gate u_gate_port2: closed in ' $(TOP_CHECK_DIR)/scan_shift_bad_gate.log
+	grep -qx 'scan shift gates: 7 passed, 1 failed' $(TOP_CHECK_DIR)/scan_shift_bad_gate.log
+	@echo "scan_shift: closed gate case of maradi_opn failed as expected"
 
 # The parts run one after the other, in this order, and make -k signoff runs
 # every part even after one has failed.
 .NOTPARALLEL: signoff
 signoff: signoff-port signoff-top eco-func-bad electrical-clean-bad base-inputs-bad views-top clock-report-port clock-report-top \
-	gate-enables-top gate-enables-final pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad targets targets-bad
+	gate-enables-top gate-enables-final pin-order-top scan-shift-final scan-shift-final-bad-gate xcheck flat-timing flat-timing-bad targets targets-bad
 
 # CHECKS OF A RELEASE
 # The project's scripts on the release that TOP_FINAL, TOP_DESIGN and
 # TOP_SIGNOFF name, in this order, with their bad cases. The targets read
 # the release's sign-off run, which is not made here.
 .NOTPARALLEL: release-checks
-release-checks: clock-report-top gate-enables-final pin-order-top scan-shift-final xcheck flat-timing flat-timing-bad \
+release-checks: clock-report-top gate-enables-final pin-order-top scan-shift-final scan-shift-final-bad-gate xcheck flat-timing flat-timing-bad \
 	targets targets-bad
 
 # HAND-OFF VIEWS OF THE TOP
