@@ -275,7 +275,7 @@
    task automatic test_registers();
      logic [31:0] data;
      logic [1:0]  resp;
-+    longint      c;
++    longint      c, release_cycle, e;
  
 +    // every gate held open after the cfg reset
      set_grants(G_HIGH);
@@ -385,7 +385,7 @@
      set_traffic(M_WORKLOAD);
      run(40);
      core_rst_req = 0;
-@@ -1391,22 +1540,29 @@
+@@ -1391,22 +1540,42 @@
      write_expect(8'h04, 32'h0, RESP_SLVERR);
      write_expect(8'h08, 32'hFF, RESP_SLVERR);
      write_expect(8'h48, 32'h5, RESP_SLVERR);
@@ -397,9 +397,24 @@
 -    read_expect(8'h00, 32'h0, RESP_OKAY);
 +    write_expect(8'h00, 32'h1, RESP_OKAY);
 +    read_expect(8'h00, 32'h1, RESP_OKAY);
++
++    // release with idle clusters: busy stays high through the initial credits, the last in
++    // cycle e+3+LINK_DEPTH, so every gate is open through edge e+5+LINK_DEPTH and follows the
++    // CTRL write made during the reset from edge e+6+LINK_DEPTH
++    set_traffic(M_IDLE);
++    release_cycle = cyc + 2;
++    e = release_cycle + 1;
++    c = e + 4 + LINK_DEPTH;
++    send_pair_without_lookahead(c, 1, 0, 3, 1);
++    run(int'(release_cycle - cyc));
      core_rst_req = 1;
-     run(12);
-     read_expect(8'h08, 32'h0, RESP_OKAY);
+-    run(12);
+-    read_expect(8'h08, 32'h0, RESP_OKAY);
++    run(int'(c - cyc) + 20);
++    if (core_release_edge != e) fail($sformatf("bench: release edge %0d, planned %0d", core_release_edge, e));
++    read_expect(8'h08, 32'h80, RESP_OKAY);
++    write_expect(8'h08, 32'h80, RESP_OKAY);
++    set_traffic(M_WORKLOAD);
      write_expect(8'h04, 32'h0, RESP_OKAY);
      for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
      drain();
@@ -418,7 +433,7 @@
      set_grants(G_HIGH);
      check_isolated_latency = 1;
      written_before = delivered_count;
-@@ -1426,6 +1582,7 @@
+@@ -1426,6 +1595,7 @@
    endtask
  
    task automatic test_blocked_link();
@@ -426,7 +441,7 @@
      for (int s = 0; s < 4; s++) begin
        int  blocked, rb;
        int  pulses [3];
-@@ -1452,6 +1609,7 @@
+@@ -1452,6 +1622,7 @@
    endtask
  
    task automatic test_random();
