@@ -116,7 +116,12 @@
      set_traffic(M_WORKLOAD);
      set_grants(G_LOW);
      run(450);
-@@ -1040,10 +1118,10 @@
+@@ -1036,14 +1114,14 @@
+   endtask
+ 
+   task automatic test_core_reset();
+-    longint fall, release_cycle, e, first_out;
++    longint fall, release_cycle, e, first_out, c;
      longint woken_before, written_before;
  
      // traffic, errors and counts before the reset
@@ -147,25 +152,31 @@
  
      // release with traffic waiting, a write at the last cfg edge still in reset and a read at
      // the first one after edge e+3
-@@ -1092,11 +1170,26 @@
+@@ -1092,13 +1170,33 @@
      run(200);
      drain();
  
 -    // second reset, then idle ports well after the release before the first copy
-+    // second reset, with gating_enable written from the cycle of the release so that it takes
-+    // effect at edge e+3, the first at which the top logic runs, then idle ports well after the
-+    // release before the first copy
++    // second reset with idle clusters, and gating_enable written from the cycle of the release
++    // so that it takes effect at edge e+3, the first at which the top logic runs. The enable
++    // registers take it at e+4, but busy holds every gate open through the initial credits,
++    // the last in cycle e+3+LINK_DEPTH, so the gates follow it from edge e+6+LINK_DEPTH.
      core_rst_req = 0;
 -    run(3);
 +    release_cycle = cyc + 4;
 +    if (!is_cfg_edge(release_cycle + 4)) release_cycle++;
 +    e = release_cycle + 1;
++    c = e + 4 + LINK_DEPTH;
 +    timed_ctrl_write(32'h3, e + 3);
 +    run(int'(release_cycle - cyc));
++    send_pair_without_lookahead(c, 1, 0, 3, 1);
      core_rst_req = 1;
-     run(60);
+-    run(60);
++    run(int'(c - cyc) + 20);
 +    if (core_release_edge != e) fail($sformatf("bench: release edge %0d, planned %0d", core_release_edge, e));
 +    read_expect(8'h00, 32'h3, RESP_OKAY);
++    read_expect(8'h08, 32'h80, RESP_OKAY);
++    write_expect(8'h08, 32'h80, RESP_OKAY);
 +
 +    // the write holds, so a copy without its lookahead into an idle port is lost
 +    wait_gates_closed(1, 3);
@@ -174,9 +185,12 @@
 +    read_expect(8'h08, 32'h20, RESP_OKAY);
 +    write_expect(8'h08, 32'h20, RESP_OKAY);
      write_expect(8'h04, 32'h0, RESP_OKAY);
-     for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
+-    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
++    for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), i == link_index(1, 1) ? 32'h1 : 32'h0, RESP_OKAY);
      for (int s = 0; s < 4; s++) begin
-@@ -1152,13 +1245,15 @@
+       send_one(s, 0, s ^ 1);
+       send_one(s, 1, s ^ 2);
+@@ -1152,13 +1250,15 @@
    task automatic test_cfg_reset();
      logic [31:0] saved [12];
      logic [31:0] value;
@@ -193,7 +207,7 @@
      rready_hold = 1;
      rd_ops.push_back('{addr: 8'h0C, data: 0, at: 0});
      run(16);
-@@ -1167,11 +1262,27 @@
+@@ -1167,11 +1267,27 @@
      run(30);
      rready_hold = 0;
      rd_ops.delete();
@@ -223,7 +237,7 @@
      run(100);
  
      // commands issued before a cfg reset must not repeat after it
-@@ -1181,16 +1292,22 @@
+@@ -1181,16 +1297,22 @@
      run(100);
      read_expect(8'h08, 32'h2, RESP_OKAY);
      for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), saved[i]);
@@ -249,7 +263,7 @@
      for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), saved[i], RESP_OKAY);
      write_expect(8'h04, 32'h0, RESP_OKAY);
      for (int i = 0; i < 12; i++) read_value(8'h40 + 8'(4 * i), value);
-@@ -1200,9 +1317,21 @@
+@@ -1200,9 +1322,21 @@
    endtask
  
    task automatic test_protocol_errors();
@@ -271,7 +285,7 @@
      // a copy without its lookahead into an idle port
      wait_gates_closed(1, 2);
      send_one(1, 0, 2, 1, 1);
-@@ -1292,8 +1421,11 @@
+@@ -1292,8 +1426,11 @@
    task automatic test_registers();
      logic [31:0] data;
      logic [1:0]  resp;
@@ -283,7 +297,7 @@
      read_expect(8'h0C, LINK_DEPTH, RESP_OKAY);
      read_expect(8'h0F, LINK_DEPTH, RESP_OKAY);
      read_expect(8'h00, 32'h0, RESP_OKAY);
-@@ -1302,9 +1434,15 @@
+@@ -1302,9 +1439,15 @@
      write_expect(8'h04, 32'h0, RESP_OKAY);
      for (int i = 0; i < 12; i++) read_expect(8'h40 + 8'(4 * i), 32'h0, RESP_OKAY);
  
@@ -300,7 +314,7 @@
      for (int s = 0; s < 4; s++) begin
        for (int r = 1; r <= 3; r++) begin
          for (int j = 0; j <= link_index(s, r); j++) begin
-@@ -1314,23 +1452,23 @@
+@@ -1314,23 +1457,23 @@
        end
      end
      drain(300);
@@ -329,7 +343,7 @@
      for (int i = 0; i < 6; i++) begin
        write_expect(8'h04, 32'h0, RESP_OKAY);
        run(i);
-@@ -1340,10 +1478,10 @@
+@@ -1340,10 +1483,10 @@
  
      // a read and a write of one register in the same cycle
      rd_ops.push_back('{addr: 8'h00, data: 0, at: 0});
@@ -343,7 +357,7 @@
      send_one(0, 0, 0);
      send_one(2, 1, 2);
      run(10);
-@@ -1361,17 +1499,17 @@
+@@ -1361,17 +1504,17 @@
      read_expect(8'hFC, 32'h0, RESP_SLVERR);
      write_expect(8'h10, 32'h3, RESP_SLVERR);
      write_expect(8'hB0, 32'h3, RESP_SLVERR);
@@ -364,7 +378,7 @@
      wait_gates_closed(1, 3);
      send_one(1, 1, 3, 1, 1);
      run(10);
-@@ -1379,8 +1517,19 @@
+@@ -1379,8 +1522,19 @@
      write_expect(8'h08, 32'hFF, RESP_OKAY);
      read_expect(8'h08, 32'h00, RESP_OKAY);
  
@@ -385,7 +399,7 @@
      set_traffic(M_WORKLOAD);
      run(40);
      core_rst_req = 0;
-@@ -1391,22 +1540,42 @@
+@@ -1391,22 +1545,42 @@
      write_expect(8'h04, 32'h0, RESP_SLVERR);
      write_expect(8'h08, 32'hFF, RESP_SLVERR);
      write_expect(8'h48, 32'h5, RESP_SLVERR);
@@ -433,7 +447,7 @@
      set_grants(G_HIGH);
      check_isolated_latency = 1;
      written_before = delivered_count;
-@@ -1426,6 +1595,7 @@
+@@ -1426,6 +1600,7 @@
    endtask
  
    task automatic test_blocked_link();
@@ -441,7 +455,7 @@
      for (int s = 0; s < 4; s++) begin
        int  blocked, rb;
        int  pulses [3];
-@@ -1452,6 +1622,7 @@
+@@ -1452,6 +1627,7 @@
    endtask
  
    task automatic test_random();
