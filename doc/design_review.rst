@@ -4,7 +4,9 @@ Design review
 Before design work the plan was read against the requirements alone: concrete cases were
 worked through it step by step and its budgets were recomputed. A second reading of the plan
 added the cases from DR-14 on, and a reading of the plan's release 1.1 section against the
-released project added DR-19 to DR-23. Each row gives the failing case, its severity, what was done and the test or
+released project added DR-19 to DR-23. After rebuild-1, a reading of the plan's release
+1.0.1 section against the requirements, the plan and the project revised DR-20 and added
+DR-24 to DR-27. Each row gives the failing case, its severity, what was done and the test or
 run that covers it. Bench runs are named by their plusargs (``test=isolated``), and sign-off
 checks by their name in the sign-off report.
 
@@ -170,16 +172,23 @@ checks by their name in the sign-off report.
    * - DR-20
      - ``[frozen]`` compares the ECO only with the database that ``make signoff`` rebuilds, and
        the partition's back end has not always repeated, so a release 1.1 that differs from
-       the released database beyond the ECO's cells would pass.
+       the released database beyond the ECO's cells would pass. Revised after rebuild-1: a
+       bit-exact DEF from another machine cannot be had (its top parted at the routing stage),
+       but without a proof release 1.1 could differ from its base beyond its own cells
+       (46,004 final cells against 45,998).
      - high
-     - The SHA-256 of both levels' final DEFs and every stage's summary lines from a rebuild of
-       the release-1.0 commit are committed. make stops before the ECO when a rebuilt DEF
-       differs, naming the level and the first stage whose figures differ.
-     - ``make release-proof``, which fails on rebuild-1 (its top differs from the release
-       from the routing stage on), and ``make release-proof-bad``, in which a DEF with one
-       cell moved must fail on the DEF and name its stage (its first form moved no cell and
-       passed against a matching record, eco-trial-4). The clean ``make signoff`` of
-       release 1.1 is not run.
+     - The run that releases the base records both levels' final DEF hashes (all 64 digits)
+       and every stage's summary lines (``flow/release-1.0.1.figures``). ``base-ready``
+       compares a later run's base with that record: with ``--release`` a difference stops
+       the run before the ECO and names the first differing stage with both figures;
+       without, the run is a rehearsal that writes the difference into ``build/base`` and
+       goes on. Release 1.0.1 and 1.1 come from one run, the ECO starting from the base that
+       run built, signed off and recorded.
+     - The release run (release-1.0.1), which recorded its base and made the ECO on it. The
+       stop seen on rebuild-1's build against release 1.0's record with ``--release``,
+       naming the routing stage (23.3 ps recorded, 22.2 ps rebuilt), and the same going on
+       as a rehearsal (base-gate-1). ``make release-proof-bad`` in every ``make signoff``: a
+       base with one cell moved must stop under ``--release`` and go on as a rehearsal.
    * - DR-21
      - The final stage fills every gap and the top's core is 81% used, so an ECO that locks
        every existing instance cannot legalize a new cell.
@@ -210,3 +219,55 @@ checks by their name in the sign-off report.
        where they differ: the bit, its reset value, the software step, when the gates follow
        it, and the power with the gates held open and gated.
      - The release 1.1 bench, written from the interface's release 1.1 text.
+   * - DR-24
+     - Under ``make -k`` the ECO was built on a base that failed sign-off: its database
+       needed only the base's database and proof, and the order-only wait held back only the
+       ECO's sign-off, so a replay of rebuild-1 would build release 1.1 to GDS and hand it
+       off.
+     - high
+     - Each level's sign-off run deletes its pass marker first and writes it, with the
+       hashes of the final DEF and GDS that passed, only on SIGNOFF PASS. Every ECO target
+       waits on ``base-ready``, which needs both markers for the files now in ``build``, and
+       release 1.1's hand-off needs the ECO's marker.
+     - base-gate-1: ``make -k signoff`` on rebuild-1's base, whose top fails ``electrical``,
+       ran every base check and stopped before the ECO with no ECO file built. The release
+       run's markers (release-1.0.1).
+   * - DR-25
+     - The base's stage rules and thread pins shared ``flow/top.mk``, ``flow/backend.mk`` and
+       ``flow/eco.mk`` with the ECO and the hand-off, so a manifest of them would stop every
+       run after the next ECO fix or leave base rules unproven.
+     - medium
+     - The base's rules and thread pins stand in ``flow/base.mk``. ``flow/base.sha256``
+       (``scripts/base_manifest.py``) lists it with every stage script, constraint, design
+       list and sign-off setting of the base, and ``base-inputs`` fails naming the first file
+       that differs or a base file that it does not list.
+     - ``make base-inputs-bad`` in every ``make signoff``: a copy of the project with an ECO
+       script changed passes, and with ``flow/lib/route.tcl`` changed fails naming it.
+   * - DR-26
+     - More margin would not have mended rebuild-1's slew pin. The routed repair keeps 20%
+       on estimated parasitics and reported no miss, the shift ECO found two on extracted
+       ones, and the functional ECO mended one and left ``_42482_/Y`` at 0.3232 ns, because
+       ``repair_design`` sizes its fix with no wire in a session with extracted parasitics
+       only, and its own new wires are never extracted before sign-off.
+     - high
+     - The routed functional ECO re-extracts and repairs in rounds, at most four, the last
+       only a check, and after ``repair_design`` it sizes up each driver that the extraction
+       still shows over a limit. The stage fails while a pin is over, and so does the final
+       stage. The margins are derived in the specification (Repair margins) from the gap
+       measured between estimate and extraction on the same pins.
+     - slew-eco-1: on rebuild-1's routed database the first round took ``_42482_`` from INVx1
+       to INVx2 (323.2 ps to 182.4 ps with the extracted wire) and the second found nothing,
+       and the top then signed off. The release run's ECO log and the closest pin to each
+       limit in its record (release-1.0.1). ``make eco-func-bad``: the check alone on the
+       shift ECO's database must fail and name the pins over their limit.
+   * - DR-27
+     - The records and the hand-off could name the wrong release: a release 1.1 run records
+       the base's figures too, and ``make handoff RELEASE=1.0`` at a later commit would copy
+       a base built by a later flow under release 1.0's name.
+     - medium
+     - The hand-off names its release by the base that built it (``build/base/base.txt``,
+       which it checks against the DEFs in ``build``); a base that is not a release makes the
+       hand-off a rehearsal, and release 1.0 is built only at its own commit (d4de331): at a
+       later commit ``make handoff RELEASE=1.0`` stops and names that commit.
+     - The hand-off manifests of the release run (release-1.0.1), read against the README and
+       ``runs/signoff.csv``.

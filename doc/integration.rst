@@ -108,15 +108,18 @@ Hand-off
 --------
 
 ``make handoff``, after ``make signoff``, collects into ``build/maradi_opn_eco/handoff`` (release
-1.1, from the ECO's database) or, with ``RELEASE=1.0``, into ``build/handoff`` the block's GDS
+1.1, from the ECO's database) or, with ``RELEASE=1.0.1``, into ``build/handoff`` (the base) the block's GDS
 (with the partition's GDS merged in; each SRAM is an empty cell, since the kit gives
 ``fakeregfile_64x64`` as LEF and Liberty only), the LEF and Liberty views of both levels at
 SS, TT and FF, the final netlists, the SPEF of both levels, the constraints of both modes
 for both levels at each corner with every port budget a plain number counted from the clock
 port, the clock reports (``core_clk`` of both levels, ``cfg_clk`` of the top) and the
 gate-enable report, and each cluster's pin order with layer and coordinates. ``MANIFEST.tsv``
-names the release, run and commit of every file, and marks as estimates the views that rest on the
-SRAM's typical-only model.
+names the release, the base it was built on, the run and the commit of every file, and marks as
+estimates the views that rest on the SRAM's typical-only model. A hand-off needs the pass
+markers of what it hands off, and one built on a base that is not a release says so in its
+release column. Release 1.0's views are made only at its own commit (d4de331); release 1.0.1
+has the same ports, pins, views' kinds and constraints, from a rebuilt layout.
 
 Resets
 ------

@@ -3,8 +3,8 @@ Maradi-OPN interface
 
 This note gives everything that is seen at the ports and registers of ``maradi_opn``
 and of its partition ``opn_port``, cycle by cycle, so that a testbench or a reference
-model can be written from it alone. It describes release 1.1. Release 1.0 differs only in
-bit 0 of ``CTRL``, as the section Releases says. Cycle ``n`` is the time between rising edges ``n``
+model can be written from it alone. It describes release 1.1. Releases 1.0 and 1.0.1 differ
+only in bit 0 of ``CTRL``, as the section Releases says. Cycle ``n`` is the time between rising edges ``n``
 and ``n+1`` of ``core_clk``. A value "in cycle n" is driven after edge ``n`` and sampled
 at edge ``n+1``. ``N`` is a cluster number from 0 to 3 and ``k`` a lane or bank number,
 0 or 1. Multi-lane buses pack lane ``k`` at bits ``[k*W +: W]``.
@@ -293,11 +293,12 @@ register block out of reset         ``cfg_clk`` edge ``f+2``, where ``f`` is the
 Releases
 --------
 
-Release 1.1 changes the sense of ``CTRL`` bit 0 and nothing else. Its address, reset value
-and read are those of release 1.0.
+Release 1.0.1 is release 1.0's design, rebuilt by a mended flow, and is release 1.0 at every
+port and register. Release 1.1 changes the sense of ``CTRL`` bit 0 and nothing else. Its
+address, reset value and read are those of release 1.0.
 
 =================== ===================================== =====================================
-item                release 1.0                           release 1.1
+item                releases 1.0 and 1.0.1                release 1.1
 =================== ===================================== =====================================
 ``CTRL`` bit 0      ``gate_override``, 1 holds every      ``gating_enable``, 0 holds every
                     gate open                             gate open
@@ -310,5 +311,5 @@ a write of 0x2      gates follow the lookahead            gates stay open
 In both releases the gates follow the new bit from edge ``c+2`` after the write (Register
 block, control bits), every gate is held open through a core reset and in scan shift
 (``test_mode`` at 1), and a copy that meets a closed gate is lost and sets ``ERROR.gate_cN``.
-With bit 0 at 0, a release 1.1 block behaves as a release 1.0 block with ``gate_override``
-at 1, and with bit 0 at 1 as one with ``gate_override`` at 0.
+With bit 0 at 0, a release 1.1 block behaves as a release 1.0 or 1.0.1 block with
+``gate_override`` at 1, and with bit 0 at 1 as one with ``gate_override`` at 0.

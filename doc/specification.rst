@@ -532,6 +532,88 @@ VDD and VSS in pairs 5.4 um apart across the whole die, and the block's budget o
 met only with each pin at the supply. The drop in the chip's own grid up to the pins is the
 chip's share.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Every repair before detailed routing works on estimated wires, and the routed ECO works on
+wires extracted with the kit's rules, which are the rules that sign-off uses. The margins
+follow from the gap measured between the two on the same pins.
+
+=============================== ================================ =====================================
+repair                          margin                           reason
+=============================== ================================ =====================================
+slew and capacitance, estimated 20% of each limit                a filter for the estimate, not a
+                                                                 bound on it (below)
+slew and capacitance, routed    none, until no pin is over at SS judged on the extraction itself
+                                or FF, at most four rounds
+setup, every routed stage       none                             sign-off setup stays above +27 ps
+                                                                 (release-1.0, rebuild-1)
+hold, tree and routing          10 ps                            the loss from estimate to extraction
+                                                                 at 14 endpoints (backend-top-3)
+hold, routed ECO's first round  5 ps, half the tree stage's      its new wires are estimated there
+hold, later ECO rounds          none                             they judge earlier rounds' wires
+                                                                 extracted
+=============================== ================================ =====================================
+
+We measured the slew gap on rebuild-1's databases at SS: 1,678 pins above 60% of their limit
+both at global route (estimate) and after the routed ECO's extraction. The extracted slew was
+the estimate's times 1.00 at the median, 1.08 at the 90th percentile, 1.27 at the 99th and
+1.41 at worst. A margin wide enough for the worst pin would repair several hundred pins that
+never come near their limit, and a pin past the 20% filter can still end up over its limit.
+That is how rebuild-1 failed ``electrical``: ``_42482_`` (INVx1) drives one partition pin 56 um
+away, its slew was estimated at 252.0 ps at global route, just under the filter's 256 ps,
+and came out at 323.2 ps (17.1 fF of wire against 12.4 fF estimated). The functional ECO then
+found the pin on the extraction, but ``repair_design`` sizes its fix with no wire when the
+session holds only extracted parasitics, so it counted the net as repaired and left it.
+
+The routed ECO's functional stage therefore works in rounds (``flow/lib/route_eco_rounds.sh``).
+Each round extracts the database that the round before wrote and repairs what misses. After
+``repair_design`` it swaps each driver still over a limit up its own family, one size at a
+time, while the extracted wire shows the miss (INVx1 to INVx2 took ``_42482_/Y`` to 182.4 ps).
+A round that finds nothing to mend ends the stage, and the fourth round only checks, so the
+stage fails while a pin is over. The final stage fails too on any pin over a limit in its
+own extraction. The stage's extraction and sign-off's read the same slew on the same pin
+(323.2 ps and 0.3232 ns on ``_42482_/Y`` in rebuild-1), so no margin is kept.
+
+Setup is repaired at no margin in every routed stage, since sign-off's setup slack has stayed
+above +27 ps. Hold keeps half the tree stage's margin in the ECO's first round, because its
+new wires are estimated there. In rebuild-1's rounds the estimate gave +5.4 ps after the
+repair and the extraction +4.7 ps. The two machines' builds of release 1.0 differed by 1.2 ps
+of hold (flat timing at FF, +5.9 ps against +4.7 ps). Together that is 1.9 ps, inside the
+5 ps, and each release is signed off on its own extraction in any case.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0's design built by a mended flow. ``rtl/``, ``tb/``, the
+constraints and the limits are release 1.0's. A rebuild of release 1.0 on another machine of
+the same kind (rebuild-1) repeated the partition's final DEF exactly but parted from the
+release at the top's routing stage, and its top failed ``electrical`` by 3.2 ps of slew on one
+pin. The flow changes are these:
+
+- The routed functional ECO repairs on extracted parasitics in rounds and fails while a pin is
+  over a slew or capacitance limit, and so does the final stage (Repair margins).
+- Every stage follows its inputs' content. The run-time clock-gate Liberty copies and the
+  strap trim followed their scripts' dates.
+- The base's make rules and thread pins stand in ``flow/base.mk``, which release 1.1's and the
+  hand-off's rules never edit. ``flow/base.sha256`` lists the SHA-256 of that file, of every
+  stage script, constraint, design list and sign-off setting the base reads, and of the
+  scripts that prove it (``scripts/base_manifest.py``).
+- Each level's sign-off run deletes its pass marker (``build/pass``) before it starts and
+  writes it, with the hashes of the final DEF and GDS that passed, only on SIGNOFF PASS.
+
+Nothing is built on the base before ``base-ready``, which needs the manifest, both pass markers
+for the files in ``build`` now, and the base's proof. The proof compares both final DEFs and
+every stage's summary lines with the committed record of release 1.0.1
+(``flow/release-1.0.1.figures``). With ``--release`` in ``RECORD`` a base that differs stops the
+run and names the first stage whose figures differ, with both figures. Without it the run is a
+rehearsal: it writes the difference into ``build/base/base.txt``, says that it is not a release,
+and goes on. Where no record is committed, the run records its own base in
+``build/base/base.figures``, and with ``--release`` that base is the release's. Release 1.0.1 and
+release 1.1 can so be released from one run, the ECO starting from the base that the same run
+built, signed off and recorded. The hand-off names its release by that base, and release 1.0
+is built only at its own commit.
+
 Release 1.1
 -----------
 
@@ -542,15 +624,15 @@ its address, reset value and read are unchanged, and the gate-enable logic takes
 inverted (``held_open`` in ``opn_gate_control``). Nothing else changes: ports, latencies,
 counters, ``ERROR``, resets and scan.
 
-The change is made as an ECO on the signed-off release-1.0 database, so that the released
-layout stays the start of every later change:
+The change is made as an ECO on the signed-off base, release 1.0.1's routed database, so
+that the released layout stays the start of every later change:
 
 - ``rtl/`` and ``tb/`` stay as released. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to
   a copy in ``build/maradi_opn_eco/src``, which ``designs/maradi_opn_eco.json`` lists. The
   patched RTL is synthesized only for equivalence.
-- make first proves that the rebuilt release-1.0 databases are the released ones: the final
-  DEFs of both levels must have the SHA-256 of ``flow/release-1.0.figures``, or make stops
-  and names the first stage whose figures differ.
+- make first proves the start (``base-ready``, Release 1.0.1): the base's inputs against
+  their manifest, both levels' pass markers, and both final DEFs against release 1.0.1's
+  record.
 - ``flow/maradi_opn/gating_enable_eco.tcl`` finds the loads of the bit's register whose whole
   fan-out ends at the eight gate-enable registers, inserts one inverter between the register
   and those loads, and places it on sites freed from a run of fillers at the loads' median
@@ -565,7 +647,7 @@ layout stays the start of every later change:
   routed. The final stage refills every gap, extracts and streams the result.
 - The block has no spare cells, so this is not a metal-only change: the inverter uses the
   base layers at its own sites.
-- The partition is not touched. Its database and views are release 1.0's.
+- The partition is not touched. Its database and views are the base's.
 - The ECO's sign-off configuration keeps the ports, pins, pin order, outline, clock tree
   and the placement of every start cell (fillers are not counted), and bounds the cells
   added (one), removed, resized and moved (none) and the nets routed again (two).

@@ -349,6 +349,17 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (ECO route)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - slew-eco-1
+     - ``maradi_opn``
+     - the functional routed ECO in rounds on rebuild-1's shift-ECO database (2 rounds),
+       final stage and sign-off of both levels, not recorded; SIGNOFF PASS
+     - +30.9 (sign-off)
+     - 0
+     - +4.7 at FF (sign-off)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

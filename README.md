@@ -172,32 +172,50 @@ the four-state reset simulation in Icarus (`make xcheck`) with its bad case; and
 shift simulation through all fourteen chains of both levels in Verilator
 (`make scan-shift`), with a broken chain at each level that must fail alone.
 
-Outside CI, `make model` runs the protocol models. `make -k signoff` rebuilds both levels
-from the RTL to GDS and runs, in order, the partition's and the top's full `signoff run`
-(in `build/signoff/opn_port` and `build/signoff/maradi_opn`), the top's hand-off views
-(LEF and Liberty by corner, beside the GDS, netlist and SPEF of the final stage), the clock
-and gate-enable reports, scan shift on the final netlists, the four-state reset check, flat
-timing across the hierarchy at SS and FF in both modes (`make flat-timing`, with its bad
-cases in `make flat-timing-bad`), and the targets that the command does not measure
-(`make targets`, with its bad case in `make targets-bad`). It then proves the rebuilt
-release-1.0 DEFs against `flow/release-1.0.figures` (`make release-proof`, with its bad
-case in `make release-proof-bad`), makes the release 1.1 ECO (`make eco-release`: the edit,
-the two touched nets routed with every other wire held, the splice of their wiring and the
-clock nets' non-default spacing beside it, with its bad case in `make gating-ndr-bad`), signs it
-off (`build/signoff/maradi_opn_eco`), and runs the same scripts on it
-(`make release-checks TOP_FINAL=build/maradi_opn_eco/final
-TOP_DESIGN=designs/maradi_opn_eco.json TOP_SIGNOFF=build/signoff/maradi_opn_eco`), the
-changed paths' report (`make gating-paths`) and the power with the gates held open
-(`make power-gates-open`). For a release run, `RECORD="--record --release"` gives every
-configuration the command's release bars. The stages can be run alone:
+Outside CI, `make model` runs the protocol models. `make -k signoff` builds and signs off
+the base (release 1.0.1), then makes release 1.1 on it and signs that off, in this order:
+
+1. The base (`flow/base.mk`): both levels from the RTL to GDS, and each level's full
+   `signoff run` (`build/signoff/opn_port`, `build/signoff/maradi_opn`). A run deletes its
+   level's pass marker in `build/pass` first and writes it only on SIGNOFF PASS. The
+   functional routed ECO works in rounds on re-extracted parasitics and fails while a pin is
+   over a slew or capacitance limit (`make eco-func-bad` shows its check failing), and the
+   final stages fail on any such pin (`make electrical-clean-bad`).
+2. The base's scripts: the top's hand-off views, the clock and gate-enable reports, pin
+   order, scan shift on the final netlists with every regional gate checked open
+   (`make scan-shift-final-bad-gate` ties one shut), the four-state reset check, flat timing
+   at SS and FF in both modes (`make flat-timing`, `make flat-timing-bad`), the targets
+   (`make targets`, `make targets-bad`), and the manifest's bad cases
+   (`make base-inputs-bad`).
+3. The start of release 1.1 (`make base-ready`): the base's files against
+   `flow/base.sha256`, both pass markers against the final DEF and GDS in `build`, and the
+   base against the committed record of release 1.0.1 (`flow/release-1.0.1.figures`). With
+   `RECORD="--record --release"` a base that differs stops the run before the ECO; without
+   `--release` the run is a rehearsal (`build/base/base.txt` says so) and goes on. Where no
+   record is committed, the run records its own base in `build/base/base.figures`.
+   `make release-proof-bad` shows a changed base stopping under `--release` and going on as
+   a rehearsal.
+4. Release 1.1 (`make eco-release`): the edit, the two touched nets routed with every other
+   wire held, the splice of their wiring and the clock nets' non-default spacing beside it
+   (`make gating-ndr-bad`), the final stage, the sign-off run
+   (`build/signoff/maradi_opn_eco`, with its own pass marker), the same scripts on it
+   (`make release-checks` with release 1.1's settings), the changed paths
+   (`make gating-paths`) and the power with the gates held open (`make power-gates-open`).
+
+For a release run, `RECORD="--record --release"` gives every configuration the command's
+release bars and writes the figures to `runs/signoff.csv`. The stages can be run alone:
 `make final-port`, `make cts-top`, `make route-top`, `make eco-top` and `make final-top`.
-Each stage's thread count is pinned in the Makefile (8 by default; the top's clock and
-shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored,
-so that a rerun repeats (the partition once gave different figures on the same flow; see
-Open and noticed). After `make signoff`, `make handoff` collects release 1.1's hand-off views
-into `build/maradi_opn_eco/handoff` with a manifest (the integration notes list them), and
-`make handoff RELEASE=1.0` release 1.0's into `build/handoff`. The
-whole `make -k signoff` from an empty build folder took 2 hours 57 minutes (release-1.0,
-with other runs sharing the machine): the partition to GDS and its sign-off run first,
-then the top through its shift and functional ECO stages to GDS, its sign-off run (about 30 minutes) and
-the scripts.
+Each stage's thread count is pinned in `flow/base.mk` (8 by default; the top's clock and
+shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored.
+After `make signoff`, `make handoff` collects release 1.1's hand-off views into
+`build/maradi_opn_eco/handoff` and `make handoff RELEASE=1.0.1` the base's into
+`build/handoff`, each with a manifest that names the release, the base it was built on, the
+run and the commit; it needs the pass markers of the levels it hands off. Release 1.0 is
+built only at its own commit, d4de331.
+
+### The machine
+
+The build needs at least 12 processors and about 24 GB of memory free: the top's routing
+and routed ECO stages run 12 threads (the detailed router reached 19.5 GB in slew-eco-1),
+and on fewer processors OpenROAD runs fewer threads than it is given (rebuild-1), so the run
+is no longer the pinned one. The project's machine has 15 cores and 48 GB.
