@@ -346,9 +346,6 @@ eco-func-bad: build/maradi_opn/eco.odb
 
 $(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco))
 
-build/maradi_opn/final/maradi_opn_ss.spef build/maradi_opn/final/maradi_opn_ff.spef \
-	build/opn_port/final/opn_port_ss.spef build/opn_port/final/opn_port_ff.spef: %: $$(dir %)$$(notdir $$(patsubst %/,%,$$(dir %))).odb
-
 .PHONY: route-top final-top
 route-top: build/maradi_opn/route.odb
 final-top: build/maradi_opn/final/maradi_opn.gds
