@@ -47,6 +47,7 @@ NOT_BASE = [
     "flow/lib/handoff_views.tcl",
     "flow/lib/image.tcl",
     "flow/lib/layout_image.tcl",
+    "flow/lib/net_image.tcl",
 ]
 
 HEADER = "# Written by scripts/base_manifest.py write: SHA-256 of each file of the base.\n"
