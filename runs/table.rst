@@ -360,6 +360,29 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (ECO route)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - base-gate-1
+     - ``maradi_opn``
+     - ``make -k signoff`` of e999bc7 on rebuild-1's build: the top's sign-off failed
+       (``electrical``), every base check ran, and make stopped at ``base-ready`` before the
+       ECO; the proof against release 1.0's record stopped at the routing stage
+     - +30.8 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
+   * - eco-record-1
+     - ``maradi_opn_eco``
+     - the ECO on slew-eco-1's signed-off base and its sign-off run with ``--record``;
+       SIGNOFF PASS; the configuration's rows of ``runs/signoff.csv``
+     - +30.9 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (ECO route)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.
