@@ -331,18 +331,8 @@ ECO_ROUNDS := 4
 build/maradi_opn/eco.odb: build/maradi_opn/eco_shift.odb build/maradi_opn/eco.sha
 	DESIGN=maradi_opn THREADS=$(THREADS) flow/lib/route_eco_rounds.sh $< $@ $(ECO_ROUNDS)
 
-# Bad case of the rounds' last check: the functional check alone on the
-# shift ECO's database, with the parasitics that the first round extracted,
-# must fail and name a pin over its limit.
-.PHONY: eco-top eco-func-bad
+.PHONY: eco-top
 eco-top: build/maradi_opn/eco.odb
-
-eco-func-bad: build/maradi_opn/eco.odb
-	if DESIGN=maradi_opn MODE=func ROUND=1 CHECK_ONLY=1 INPUT_DB=build/maradi_opn/eco_shift.odb OUTPUT_DB=build/maradi_opn/eco_func_bad.odb \
-		openroad -no_init -no_splash -threads $(THREADS) -exit -log build/maradi_opn/eco_func_bad.log flow/lib/route_eco.tcl > /dev/null; then \
-		echo "FLOW-FAIL the functional ECO's check passed the shift ECO's database"; exit 1; fi
-	grep '^FLOW-FAIL eco func round 1: misses left, .* [1-9][0-9]* pins over a slew or capacitance limit (' build/maradi_opn/eco_func_bad.log
-	@echo "route_eco: bad case failed as expected"
 
 $(eval $(call final_rules,maradi_opn,build/opn_port/final/opn_port.gds,fakeregfile_64x64,$$(ASAP7_DIR)/lef/fakeregfile_64x64.lef build/opn_port/final/views/opn_port.lef,eco))
 

@@ -100,6 +100,35 @@ scan-shift-final-bad-gate: scan-shift-final
 signoff: signoff-port signoff-top eco-func-bad electrical-clean-bad base-inputs-bad views-top clock-report-port clock-report-top \
 	gate-enables-top gate-enables-final pin-order-top scan-shift-final scan-shift-final-bad-gate xcheck flat-timing flat-timing-bad targets targets-bad
 
+# BAD CASE OF THE ROUTED ECO'S ELECTRICAL CHECK
+# The functional ECO's check-only round (flow/lib/route_eco.tcl) on the
+# top's final database and its own SPEF must pass, and on a copy with one
+# driver weakened until its pin is over the slew limit
+# (tests/cases/eco_slew_fault.tcl) it must fail and name that pin. The
+# fault is planted, so that the case does not depend on the base having a
+# pin over a limit of its own. Round 2 keeps no hold margin, so only a miss
+# fails the clean case.
+.PHONY: eco-func-bad
+ECO_FUNC_BAD := build/maradi_opn/eco_func_bad
+eco-func-bad: build/maradi_opn/final/maradi_opn.odb tests/cases/eco_slew_fault.tcl flow/lib/route_eco.tcl
+	rm -rf $(ECO_FUNC_BAD)
+	mkdir -p $(ECO_FUNC_BAD)
+	for corner in ss ff; do cp build/maradi_opn/final/maradi_opn_$$corner.spef $(ECO_FUNC_BAD)/eco_func_round2_$$corner.spef; done
+	DESIGN=maradi_opn MODE=func ROUND=2 CHECK_ONLY=1 OUT_DIR=$(ECO_FUNC_BAD) INPUT_DB=build/maradi_opn/final/maradi_opn.odb \
+		OUTPUT_DB=$(ECO_FUNC_BAD)/clean.odb $(OPENROAD) -log $(ECO_FUNC_BAD)/clean.log flow/lib/route_eco.tcl > /dev/null \
+		|| { grep -h '^FLOW-FAIL' $(ECO_FUNC_BAD)/clean.log; echo "FLOW-FAIL the functional ECO's check failed the final database"; exit 1; }
+	DESIGN=maradi_opn INPUT_DB=build/maradi_opn/final/maradi_opn.odb SPEF_DIR=$(ECO_FUNC_BAD) OUTPUT_DB=$(ECO_FUNC_BAD)/fault.odb \
+		$(OPENROAD) -log $(ECO_FUNC_BAD)/fault.log tests/cases/eco_slew_fault.tcl > /dev/null \
+		|| { grep -h '^FAULT-FAIL' $(ECO_FUNC_BAD)/fault.log; exit 1; }
+	@grep '^eco slew fault: ' $(ECO_FUNC_BAD)/fault.log
+	pin=$$(sed -n 's|^eco slew fault: .*, \([^ ]*\) [0-9.]* ps (was .*|\1|p' $(ECO_FUNC_BAD)/fault.log); \
+	test -n "$$pin" || { echo "FLOW-FAIL no planted pin in $(ECO_FUNC_BAD)/fault.log"; exit 1; }; \
+	if DESIGN=maradi_opn MODE=func ROUND=2 CHECK_ONLY=1 OUT_DIR=$(ECO_FUNC_BAD) INPUT_DB=$(ECO_FUNC_BAD)/fault.odb \
+		OUTPUT_DB=$(ECO_FUNC_BAD)/bad.odb $(OPENROAD) -log $(ECO_FUNC_BAD)/bad.log flow/lib/route_eco.tcl > /dev/null; then \
+		echo "FLOW-FAIL the functional ECO's check passed a pin over its slew limit"; exit 1; fi; \
+	grep '^FLOW-FAIL eco func round 2: misses left, .* pins over a slew or capacitance limit (' $(ECO_FUNC_BAD)/bad.log | grep -F "$$pin"
+	@echo "route_eco: bad case failed as expected"
+
 # CHECKS OF A RELEASE
 # The project's scripts on the release that TOP_FINAL, TOP_DESIGN and
 # TOP_SIGNOFF name, in this order, with their bad cases. The targets read

@@ -142,8 +142,9 @@ $(ECO_DIR)/final/maradi_opn.gds: $(ECO_DIR)/final/maradi_opn.odb $(ECO_DIR)/fina
 
 # SIGN-OFF OF RELEASE 1.1
 # After both levels of the base, whose databases the ECO starts from and
-# whose partition it keeps. make -k signoff RECORD="--record --release"
-# gives every configuration the release bars. The run writes the ECO's pass
+# whose partition it keeps. make -k signoff RECORD=--release gives every
+# configuration the release bars (signoff takes --record only in a run
+# without --release). The run writes the ECO's pass
 # marker as the base's runs do (flow/base.mk), and the hand-off of release
 # 1.1 needs it.
 .PHONY: signoff-eco eco-pass
