@@ -184,8 +184,9 @@ checks by their name in the sign-off report.
        without, the run is a rehearsal that writes the difference into ``build/base`` and
        goes on. Release 1.0.1 and 1.1 come from one run, the ECO starting from the base that
        run built, signed off and recorded.
-     - The release run (release-1.0.1), which recorded its base and made the ECO on it. The
-       stop seen on rebuild-1's build against release 1.0's record with ``--release``,
+     - The release run of 1.0.1 and 1.1, which records its base and makes the ECO on it, is
+       still to be made; release-run-1 was not a release (its bad case of ``eco-func-bad``
+       failed for want of a fault). The stop seen on rebuild-1's build against release 1.0's record with ``--release``,
        naming the routing stage (23.3 ps recorded, 22.2 ps rebuilt), and the same going on
        as a rehearsal (base-gate-1). ``make release-proof-bad`` in every ``make signoff``: a
        base with one cell moved must stop under ``--release`` and go on as a rehearsal.
@@ -230,8 +231,9 @@ checks by their name in the sign-off report.
        waits on ``base-ready``, which needs both markers for the files now in ``build``, and
        release 1.1's hand-off needs the ECO's marker.
      - base-gate-1: ``make -k signoff`` on rebuild-1's base, whose top fails ``electrical``,
-       ran every base check and stopped before the ECO with no ECO file built. The release
-       run's markers (release-1.0.1).
+       ran every base check and stopped before the ECO with no ECO file built.
+       release-run-1: both markers written on SIGNOFF PASS, each with ``record --release``
+       and the final DEF's and GDS's hashes.
    * - DR-25
      - The base's stage rules and thread pins shared ``flow/top.mk``, ``flow/backend.mk`` and
        ``flow/eco.mk`` with the ECO and the hand-off, so a manifest of them would stop every
@@ -257,9 +259,13 @@ checks by their name in the sign-off report.
        measured between estimate and extraction on the same pins.
      - slew-eco-1: on rebuild-1's routed database the first round took ``_42482_`` from INVx1
        to INVx2 (323.2 ps to 182.4 ps with the extracted wire) and the second found nothing,
-       and the top then signed off. The release run's ECO log and the closest pin to each
-       limit in its record (release-1.0.1). ``make eco-func-bad``: the check alone on the
-       shift ECO's database must fail and name the pins over their limit.
+       and the top then signed off. release-run-1: the rounds ended in the second with
+       nothing to mend and ``final electrical: slew 0 capacitance 0``; its record names the
+       closest pin to each limit at SS, TT and FF. ``make eco-func-bad`` (since 2b718b3): the
+       check-only round must pass the top's final database and fail a copy with one driver
+       weakened, naming its pin (on release-run-1's database ``_42863_``, INVx1 to INVxp33,
+       848.7 ps). Its earlier form relied on a pin over a limit in the shift ECO's database
+       and failed in release-run-1, whose base has none.
    * - DR-27
      - The records and the hand-off could name the wrong release: a release 1.1 run records
        the base's figures too, and ``make handoff RELEASE=1.0`` at a later commit would copy
@@ -269,5 +275,6 @@ checks by their name in the sign-off report.
        which it checks against the DEFs in ``build``); a base that is not a release makes the
        hand-off a rehearsal, and release 1.0 is built only at its own commit (d4de331): at a
        later commit ``make handoff RELEASE=1.0`` stops and names that commit.
-     - The hand-off manifests of the release run (release-1.0.1), read against the README and
-       ``runs/signoff.csv``.
+     - The hand-off manifests of the release run of 1.0.1 and 1.1, not made yet. ``make
+       handoff RELEASE=1.0`` at commit 2b718b3 stopped with "release 1.0 is built only at its
+       own commit, d4de331" (release-run-1's record).

@@ -383,6 +383,28 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (ECO route)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - release-run-1
+     - ``opn_port``
+     - clean ``make -k signoff RECORD=--release`` of 1ccdbe0; SIGNOFF PASS; final DEF equals
+       release 1.0's; not a release (a bad case of the base failed for want of a fault)
+     - +85.2 (sign-off)
+     - 0
+     - +12.3 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,954.1 (die)
+     - 59.6%
+   * - release-run-1
+     - ``maradi_opn``
+     - same run; SIGNOFF PASS; final DEF equals release 1.0's; the rounds of the routed ECO
+       ended in the second with nothing to mend
+     - +27.8 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

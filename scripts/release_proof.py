@@ -139,7 +139,8 @@ def proof(path, build, out, mode, release):
     else:
         found = differences(path, build)
         if not found:
-            lines = [f"base: release {release}, both final DEFs and every stage's figures equal {path}"]
+            # The stage figures are compared only where a DEF differs.
+            lines = [f"base: release {release}, both final DEFs equal those of {path}"]
         elif mode == "release":
             for level in found:
                 print(f"RELEASE-FAIL {level[0]}")

@@ -10,7 +10,7 @@ The design has two levels: `opn_port`, one hardened partition placed four times,
 `maradi_opn` with twelve link stages, four landing buffers (eight `fakeregfile_64x64` SRAMs),
 the clock root with eight regional gates, and an AXI4-Lite register block on `cfg_clk`.
 
-![The routed top (release-1.0): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/release-1.0.png)
+![The routed top (release-1.0; release-run-1 drew the same picture byte for byte): four partitions in the corners, the spine with eight upright SRAMs in four pairs between them](runs/images/release-1.0.png)
 
 ## Release 1.1 (in progress, not released)
 
@@ -21,108 +21,142 @@ release 1.1 the bit is `gating_enable`: 0 after `cfg_rst_n` holds every gate ope
 software writes 1 once the lookahead works (interface note, Releases). Register, address,
 reset value and read are unchanged, and so is everything else at the ports.
 
-The change is made as an ECO on the release-1.0 routed database, with `rtl/` and `tb/`
-left as released: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy in
+The change is made as an ECO on release 1.0.1's routed top, with `rtl/` and `tb/` left as
+released: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy in
 `build/maradi_opn_eco/src`, `flow/maradi_opn/gating_enable_eco.tcl` inserts one inverter
-between the bit's register and the gate-enable logic on sites freed from fillers, and
-`signoff/maradi_opn_eco.toml` signs the result off with the top's limits and a `[frozen]`
-table against the release-1.0 database (specification, Release 1.1).
+between the bit's register and the gate-enable logic on sites freed from fillers, the two
+touched nets are routed with every other wire held, and `signoff/maradi_opn_eco.toml` signs
+the result off with the top's limits and a `[frozen]` table against the base that the same
+run built (specification, Release 1.1). The block has no spare cells, so the change is not
+metal-only. Nothing is built on the base before `make base-ready` has proven it (Release
+1.0.1 below).
 
 Closed so far:
 
-- The bench patch: on the patched copy all twelve runs pass, coverage is 100% of lines and
-  branches, and 30 of 30 and 18 of 20 mutants are caught (CI runs its lock, design and
-  bench checks).
-- The ECO stage holds every wire but its own: the edit session inserts the inverter, a
-  scratch session read from DEF routes only the two touched nets with every other net made
-  special, and their wiring is spliced into the edited database, which must write it out
-  exactly as routed (`flow/maradi_opn/gating_enable_route.tcl`, `gating_enable_splice.tcl`).
-  On rebuild-1's database (eco-trial-3) `frozen` gives 1 cell added, none removed, resized
-  or moved, and 2 nets rerouted, against 38 when the router worked on the whole top; the
-  stage takes about a minute instead of 23. A check of its own measures the clock nets'
-  non-default spacing beside the new wires, which sign-off does not judge (closest 431 nm,
-  rule 36 nm). `signoff/pending` is empty.
-- The chain after release 1.0, through make (eco-trial-4, on a copy of rebuild-1's build
-  with the top's hash changed in that clone only, so not a release): the ECO, its sign-off
-  run (28 passed; failed only on rebuild-1's own slew pin, the pending row since removed and
-  the missing record row), every project check on the ECO with its bad case (flat timing SS
-  func +30.6 ps setup and +6.6 ps hold, FF +4.7 ps hold; scan shift through all fourteen
-  chains; four-state check; targets; clock and gate-enable reports; pin order), the
-  changed paths (13.7 ps slower at SS, worst +137.2 ps setup to `port_enable[3]`), power at
-  the workload (167.47 mW gated, 167.75 mW with the gates held open) and `make handoff`
-  (36 files). It also found that `make release-proof-bad` moved no cell in the DEF; that is
-  fixed.
+- The bench patch: on the patched copy all runs pass, coverage is 100% of lines and
+  branches, and 30 of 30 and 18 of 20 mutants are caught; the core-reset case checks the
+  exact edge at which the gates follow a `CTRL` write made during and right after the core
+  reset (CI runs its lock, design and bench checks).
+- Scan shift on the final netlists checks every regional gate open in every shift cycle,
+  with `gating_enable` held at 0 and then at 1 where the netlist has it, and
+  `make scan-shift-final-bad-gate` (a gate's ENA and SE tied low) must fail on that gate
+  alone. On release 1.0's netlist, which has no `gating_enable`, the bit was not held
+  (base-gate-1, release-run-1).
+- The ECO stage holds every wire but its own (eco-trial-3: 1 cell added, none removed,
+  resized or moved, 2 nets rerouted); its own check measures the clock nets' non-default
+  spacing beside the new wires (closest 431 nm, rule 36 nm). `signoff/pending` is empty.
+- The ECO configuration's sign-off on a base mended by the routed ECO in rounds
+  (eco-record-1, on slew-eco-1's base): SIGNOFF PASS, setup +30.9 ps, hold +4.7 ps; its
+  figures are the configuration's rows of `runs/signoff.csv`.
 
 Open:
 
-- **The ECO's start.** `make` must prove that its rebuild of release 1.0 is the released
-  database before the ECO (DR-20). On this machine the partition repeats the release's DEF,
-  but the top differs from the routing stage on and fails `electrical` by 3.2 ps of slew on
-  one pin (rebuild-1). The routing stage repeats itself here exactly whatever the folder,
-  the environment, the thread count or the processor count that the tool reads
-  (rebuild-1), and the release run's log and databases no longer exist, so the cause is
-  not found. `make signoff` therefore stops before the ECO here. Release 1.1 needs either
-  release 1.0's database or a machine that rebuilds it; it has no sign-off run and no
-  targets table of its own yet.
+- **No release run yet.** Release 1.1 comes from the same run as release 1.0.1, which has
+  still to be made (below). release-run-1 made the ECO on its base after the base's proof
+  (one inverter, two nets rerouted with every other wire held, the splice equal to the
+  routed DEF, the clock nets' spacing 306 nm at the closest against the rule's 36 nm); its
+  final stage, sign-off run and checks had not ended when this README was written.
+- The ECO starts only from a base that `make base-ready` has proven: the base's files
+  against `flow/base.sha256`, both levels' pass markers for the files in `build`, and the
+  base against release 1.0.1's record, a stop under `--release` and a rehearsal otherwise
+  (`make release-proof-bad`, passed in release-run-1).
+
+## Release 1.0.1 (in progress, not released)
+
+Release 1.0.1 is release 1.0's design built by a mended flow: `rtl/`, `tb/`, the constraints
+and the limits are release 1.0's (specification, Release 1.0.1). The routed functional ECO
+repairs on re-extracted parasitics in rounds and fails while a pin is over a slew or
+capacitance limit, and so does the final stage; the base's rules and thread pins stand in
+`flow/base.mk`, proven against `flow/base.sha256`; each level's sign-off writes a pass
+marker only on SIGNOFF PASS; and `make base-ready` proves the base against the committed
+record of release 1.0.1 before anything is built on it.
+
+The first release run, release-run-1 (`make -k signoff RECORD=--release` from a fresh clone
+of commit 1ccdbe0 with an empty build folder, record `runs/release-run-1.rst`), gave
+**SIGNOFF PASS** for `opn_port` (28 checks passed) and for `maradi_opn` (30 passed), both in
+the functional and the scan-shift mode, with final DEFs equal to release 1.0's at both
+levels (`9e6cc043...3304` and `35a062cf...25dd`) and release 1.0's figures to the last digit.
+It is not a release: `make eco-func-bad`, a bad case of the base, failed for want of a
+fault, since it relied on a pin over a limit in the shift ECO's database and this base has
+none. Commit 2b718b3 makes the case plant its own pin over the limit (it failed as it must
+on release-run-1's database at that commit); the change is in `flow/base.mk`, so the release
+run is to be made again from a commit that carries it.
+
+Every other script of the base passed in that run with its bad case: flat timing, targets,
+clock and gate-enable reports, pin order, scan shift of the final netlists with every
+regional gate open, the four-state check and the manifest's cases. No pin of either level is
+over a slew or capacitance limit; the closest is 0.2966 ns at SS against 0.32 ns at the top
+(`u_links.link_value[2][2]$_DFF_P_/D`, 7.3% left) and 12.76 fF against 23.04 fF. The
+record names the closest pin to each limit at SS, TT and FF. `signoff/pending` is empty.
 
 ## Release 1.0
 
-Release 1.0 (tag release-1.0, commit d4de331) is signed off: `signoff` gave
-**SIGNOFF PASS** for `opn_port` (27 checks passed) and for `maradi_opn` (29 checks passed), both in the functional and the scan-shift
-mode, and `signoff/pending` then held no row. The figures below come from the run release-1.0: one
-`make -k signoff RECORD=--record` from a fresh clone of commit 4186a61 with an empty build
-folder, then `make handoff` on commit d4de331, which changes only the hand-off recipe, its
-file list and run records. Its record is `runs/release-1.0.rst`, and the recorded figures
-are in `runs/signoff.csv`. The project's own scripts passed on the same databases: flat
-timing in both modes at SS and FF, the targets, the clock and gate-enable reports, scan
-shift through all fourteen chains of the final netlists, the four-state reset check and the
-pin order; the flat-timing, targets, gate-enable, four-state, pin-order and hand-off
-scripts each also saw their bad case fail in that run.
+Release 1.0 (tag release-1.0, commit d4de331, run release-1.0, record `runs/release-1.0.rst`)
+is signed off at both levels in both modes with no pending row, and is built only at its own
+commit. Its rebuild on another machine of this kind (rebuild-1, commit 8dfadad, which changes
+only documents against d4de331) repeated the partition's final DEF but not the top's, which
+parted at the routing stage (+22.2 ps of setup after the repair, against the release's
++23.3 ps) and failed `electrical` by 3.2 ps of slew on one pin (`_42482_/Y`, 0.3232 ns
+against 0.32 ns). release-run-1, on a third machine, repeated release 1.0's final DEFs at
+both levels.
+
+## Targets
+
+From release-run-1 (the base, which equals release 1.0's layout) unless the row names
+another run; release-1.0 gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| copies per cycle, balanced workload | 8.0 at least | 8.0 | verification-1, release-1.0 (sign-off bench) |
-| copy-to-wakeup latency, idle receiver | 8 cycles at most | 6 | verification-1, release-1.0 (sign-off bench) |
-| copies per cycle on one link | 1.0 at least | 1.0 | verification-1, release-1.0 (sign-off bench) |
+| copies per cycle, balanced workload | 8.0 at least | 8.0 | release-run-1 (sign-off bench); release-1.0 |
+| copy-to-wakeup latency, idle receiver | 8 cycles at most | 6 | release-run-1 (sign-off bench); release-1.0 |
+| copies per cycle on one link | 1.0 at least | 1.0 | release-run-1 (sign-off bench); release-1.0 |
 | line and branch coverage | 90% | 100% and 100%, both levels | verification-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | top 30 and 18, partition 30 and 19 | verification-1 |
 | placed setup slack at SS, ideal clocks | -54 ps at worst | partition +101.1 ps, top +85.2 ps | release-1.0 |
-| setup and hold, SS, TT and FF, both modes | no negative slack | partition: setup +85.2 ps at SS, hold +12.3 ps at FF; top: setup +27.8 ps at SS, hold +5.5 ps at TT and +5.9 ps at FF, +8.6 ps in shift at SS; flat across the hierarchy: setup +27.6 ps at SS, hold +5.9 ps at SS and FF, +8.6 ps in shift at SS | release-1.0 |
-| `core_clk` insertion delay | 600 ps at most | 463.4 ps mean and 534.1 ps latest at SS, 281.2 ps and 309.6 ps at FF, extracted (targets); partition alone 179.4 ps at SS | release-1.0 |
-| skew across the block | 100 ps at most | 60.4 ps at SS, 38.3 ps at FF, extracted (clock report) | release-1.0 |
-| `cfg_clk` against `core_clk` | 100 ps at most | +69.0 ps at SS, +14.7 ps at FF, mean arrivals (targets) | release-1.0 |
-| flip-flops behind the regional gates | 80% at least | 94.1% (27,868 of 29,631), `scripts/targets.tcl` | release-1.0 |
-| SLVT share | 35% of cells at most | 0 of 145,138 cells | release-1.0 |
-| static IR drop | 1% per rail and level, 2% added | partition 0.13% and 0.12%; top 0.58% on VDD and 0.56% on VSS; added 0.71% and 0.68% | release-1.0 |
-| die area (goal) | 7,000 and 46,000 um2 | partition 6,954.1 um2, top 45,854 um2 | release-1.0 |
-| partition utilization | 58% | 58% placed, 59.6% routed | release-1.0 |
-| channels between partitions | 12 um at most | 6.05 um | release-1.0 |
-| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists | release-1.0 |
-| power at TT, workload | none | top 167.3 mW, of it each partition 14.46 mW | release-1.0 |
+| setup and hold, SS, TT and FF, both modes | no negative slack | partition: setup +85.2 ps at SS, hold +12.3 ps at FF; top: setup +27.8 ps at SS, hold +5.5 ps; flat across the hierarchy: setup +27.6 ps at SS, hold +5.9 ps at SS and FF, +8.6 ps in shift at SS | release-run-1; release-1.0 |
+| `core_clk` insertion delay | 600 ps at most | 463.4 ps mean and 534.1 ps latest at SS, 281.2 ps and 309.6 ps at FF, extracted | release-run-1 (targets); release-1.0 |
+| skew across the block | 100 ps at most | 60.4 ps at SS, 38.3 ps at FF, extracted | release-run-1 (targets); release-1.0 |
+| `cfg_clk` against `core_clk` | 100 ps at most | +69.0 ps at SS, +14.7 ps at FF, mean arrivals | release-run-1 (targets); release-1.0 |
+| flip-flops behind the regional gates | 80% at least | 94.1% (27,868 of 29,631) | release-run-1 (targets); release-1.0 |
+| SLVT share | 35% of cells at most | 0 of 145,138 cells | release-run-1 (targets); release-1.0 |
+| static IR drop | 1% per rail and level, 2% added | partition 0.13% and 0.12%; top 0.58% on VDD and 0.56% on VSS; added 0.71% and 0.68% | release-run-1; release-1.0 |
+| die area (goal) | 7,000 and 46,000 um2 | partition 6,954.1 um2, top 45,854 um2 | release-run-1; release-1.0 |
+| partition utilization | 58% | 58% placed, 59.6% routed | release-run-1; release-1.0 |
+| channels between partitions | 12 um at most | 6.05 um | release-run-1 (targets); release-1.0 |
+| scan chains | twelve, 2,000 to 3,000 flops | 2,236 to 2,585; all fourteen shift on the final netlists, every regional gate open in all 2,841 shift cycles | release-run-1 (targets); release-1.0 |
+| power at TT, workload | none | top 167.3 mW, of it each partition 14.46 mW | release-run-1; release-1.0 |
+| slew and capacitance at the closest pin | 0.32 ns, 23.04 fF | top 0.2966 ns at SS (7.3% left), partition 0.2884 ns; 12.76 fF at most | release-run-1 |
 
 ### Closed
 
 - Port buffers: every connected port of the top has a buffer at its pin (1,421), placed in
-  the floorplan stage; `electrical` passes.
+  the floorplan stage; `electrical` passes (release-1.0, release-run-1).
 - Hold in shift mode: repaired in its own stage before routing, and the last endpoints
   (19 hold buffers on the AXI inputs) by the scripted ECO stage on the routed database.
 - Static drop of the top: 0.58% against the top's 1% (it was 1.48%), from a grid sized on
   the SRAMs' current.
 - Setup margin: one reset-mask flip-flop per cluster; +27.8 ps at sign-off.
 - The clock trunk: region table at SS and FF, the sixteen gate-enable checks, `cfg_clk`
-  against `core_clk`; the clock stage now moves a register that the tree builder left on a
+  against `core_clk`; the clock stage moves a register that the tree builder left on a
   branch net to a leaf (one on this design).
-- Hand-off: `make handoff` builds the views with their manifest (integration notes).
+- Slew after routing (DR-26): the routed functional ECO repairs on its own extraction in
+  rounds and sizes up drivers that `repair_design` leaves over a limit (slew-eco-1 took
+  rebuild-1's pin from 323.2 ps to 182.4 ps); no pin of release-run-1 is over a limit.
+- Partition views are written one corner a session; in release-run-1 the partition's
+  clock-to-output arcs reach 384.7 ps in the SS view and 202.7 ps in the FF view.
 
 ### Open and noticed
 
-- No release-1.0 check is waived or pending. The top's worst setup path, +27.8 ps, is an
+- No check of the base is waived or pending. The top's worst setup path, +27.8 ps, is an
   input copy valid into a gate-enable register through five gates, the last an OR5x1 with
-  a 117.5 ps output slew; it was not worked on further.
-- The partition's back end does not always repeat: release-1.0 gave backend-port-4's
-  figures (+85.2 ps setup, +12.3 ps hold), while backend-port-5, on the same flow, gave
-  +79.6 ps and +11.6 ps, first differing at its routing stage; the cause was not looked
-  for.
+  a 117.5 ps output slew; it was not worked on further (release-1.0, release-run-1).
+- The top's routing stage does not repeat across machines of this kind (rebuild-1 against
+  release-1.0 and release-run-1); a release is therefore proven against its own recorded
+  base, never rebuilt elsewhere and assumed equal.
+- The partition's back end did not always repeat during development: backend-port-5, on
+  the flow of backend-port-4, gave +79.6 ps and +11.6 ps against +85.2 ps and +12.3 ps,
+  first differing at its routing stage; the cause was not looked for. Release 1.0,
+  rebuild-1 and release-run-1 all gave the same partition.
 - The SRAM has a typical view only, so the views that contain it, power and the drop are
   estimates (the hand-off manifest marks them).
 
@@ -179,8 +213,9 @@ the base (release 1.0.1), then makes release 1.1 on it and signs that off, in th
    `signoff run` (`build/signoff/opn_port`, `build/signoff/maradi_opn`). A run deletes its
    level's pass marker in `build/pass` first and writes it only on SIGNOFF PASS. The
    functional routed ECO works in rounds on re-extracted parasitics and fails while a pin is
-   over a slew or capacitance limit (`make eco-func-bad` shows its check failing), and the
-   final stages fail on any such pin (`make electrical-clean-bad`).
+   over a slew or capacitance limit (`make eco-func-bad` plants one such pin in a copy of
+   the top's final database and shows its check failing on it), and the final stages fail
+   on any such pin (`make electrical-clean-bad`).
 2. The base's scripts: the top's hand-off views, the clock and gate-enable reports, pin
    order, scan shift on the final netlists with every regional gate checked open
    (`make scan-shift-final-bad-gate` ties one shut), the four-state reset check, flat timing
@@ -190,7 +225,7 @@ the base (release 1.0.1), then makes release 1.1 on it and signs that off, in th
 3. The start of release 1.1 (`make base-ready`): the base's files against
    `flow/base.sha256`, both pass markers against the final DEF and GDS in `build`, and the
    base against the committed record of release 1.0.1 (`flow/release-1.0.1.figures`). With
-   `RECORD="--record --release"` a base that differs stops the run before the ECO; without
+   `RECORD=--release` a base that differs stops the run before the ECO; without
    `--release` the run is a rehearsal (`build/base/base.txt` says so) and goes on. Where no
    record is committed, the run records its own base in `build/base/base.figures`.
    `make release-proof-bad` shows a changed base stopping under `--release` and going on as
@@ -202,8 +237,10 @@ the base (release 1.0.1), then makes release 1.1 on it and signs that off, in th
    (`make release-checks` with release 1.1's settings), the changed paths
    (`make gating-paths`) and the power with the gates held open (`make power-gates-open`).
 
-For a release run, `RECORD="--record --release"` gives every configuration the command's
-release bars and writes the figures to `runs/signoff.csv`. The stages can be run alone:
+For a release run, `RECORD=--release` gives every configuration the command's release bars,
+among them the comparison with `runs/signoff.csv`. `signoff` takes `--record`, which writes
+that file, only in a run without `--release`, so figures that move are recorded in a run of
+their own first (eco-record-1 did so for the ECO's configuration). The stages can be run alone:
 `make final-port`, `make cts-top`, `make route-top`, `make eco-top` and `make final-top`.
 Each stage's thread count is pinned in `flow/base.mk` (8 by default; the top's clock and
 shift-hold stages 4, its routing and ECO 12), and THREADS on the command line is ignored.
