@@ -77,9 +77,9 @@ Supplies and static drop
   run are in the README's targets table, with its run.
 - Measured static drop, with every M7 pin held at the supply: the top 0.58% on VDD and
   0.56% on VSS, the partition 0.13% and 0.12%, 0.71% and 0.68% added (release-1.0, both
-  levels' sign-off runs). The worst spots are SRAMs on the spine's centre line.
+  levels' sign-off runs; release-run-1 gave the same). The worst spots are SRAMs on the spine's centre line.
 - The block draws 167.3 mW at TT on the bench's sustained workload, the four partitions
-  14.46 mW each of it (release-1.0). The SRAM has a typical view only, so power and drop
+  14.46 mW each of it (release-1.0; release-run-1 gave the same). The SRAM has a typical view only, so power and drop
   are estimates.
 - Release 1.1 at the same workload drew 167.47 mW with gating enabled and 167.75 mW with
   every gate held open, as before software sets ``gating_enable`` (eco-trial-4, the ECO on
@@ -119,7 +119,9 @@ names the release, the base it was built on, the run and the commit of every fil
 estimates the views that rest on the SRAM's typical-only model. A hand-off needs the pass
 markers of what it hands off, and one built on a base that is not a release says so in its
 release column. Release 1.0's views are made only at its own commit (d4de331); release 1.0.1
-has the same ports, pins, views' kinds and constraints, from a rebuilt layout.
+has the same ports, pins, views' kinds and constraints, from a rebuilt layout. In
+release-run-1, which was not a release, that layout equalled release 1.0's at both levels
+(the same final DEFs).
 
 Resets
 ------

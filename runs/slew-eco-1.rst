@@ -93,4 +93,5 @@ folder. The closest pin at SS, ``_43085_/Y``, read 319.58 ps in the ECO's own ex
 have a pin over, which the rounds would then repair.
 
 Not run: the project's scripts on this database, and a round that fails. The check-only
-round was seen failing in ``make eco-func-bad`` (release-1.0.1), not here.
+round was seen failing on this base's shift-ECO database in ``make eco-func-bad``
+(base-gate-1), and on a planted pin in the case's later form (release-run-1), not here.
