@@ -255,4 +255,7 @@ built only at its own commit, d4de331.
 The build needs at least 12 processors and about 24 GB of memory free: the top's routing
 and routed ECO stages run 12 threads (the detailed router reached 19.5 GB in slew-eco-1),
 and on fewer processors OpenROAD runs fewer threads than it is given (rebuild-1), so the run
-is no longer the pinned one. The project's machine has 15 cores and 48 GB.
+is no longer the pinned one. The project's machine has 15 cores and 48 GB. On it,
+release-run-1 took 4 h 36 min from an empty folder to both levels' sign-off (the top's
+detailed router peaked at 19.2 GB) and 28 min more for the base's scripts; the ECO, its
+sign-off and release 1.1's checks come after that.
