@@ -228,8 +228,13 @@ With both markers and the proof passed, the run made release 1.1's ECO on this b
     non-default spacing: 41 nets with a rule, closest clknet_0_cfg_root_clk shape 306 nm from the new wires on M3 (rule 36 nm), 0 below the rule
 
 The change is not metal-only: the block has no spare cells, and the inverter takes two
-filler sites of the base. The ECO's final stage, its sign-off run and release 1.1's checks
-were still running when this record was written (06:50); their results are not part of it.
+filler sites of the base. The ECO's final stage gave SS setup +32.0 ps and hold +5.9 ps, FF
+hold +5.9 ps, 45,999 cells (the base's and one), and ``final electrical: slew 0 capacitance
+0`` on its own extraction. By 07:15 its sign-off run (``build/signoff/maradi_opn_eco``) had
+passed 27 checks, among them ``frozen`` (6 of 6), ``equiv``, ``electrical`` (13 of 13),
+``slack`` (48 of 48), ``lvs`` and ``power``, with ``drc``, ``goals``, ``levels`` and
+``record`` still running; it had no verdict when this record was last written, and release
+1.1's checks, which come after it, had not started. None of it is a release result.
 
 Hand-off
 --------
@@ -258,6 +263,6 @@ Not run
   not committed) and no hand-off was made. The release run is to be made again from a
   commit at or after 2b718b3.
 - ``--record``, which ``signoff`` refuses together with ``--release``.
-- Release 1.1's final stage, sign-off and checks, which had not ended when this was
-  written.
+- The end of release 1.1's sign-off run and its checks, which had not ended when this was
+  last written (07:15).
 - ``make model`` (the protocol models), which is not part of ``make signoff``.

@@ -55,7 +55,9 @@ Open:
   still to be made (below). release-run-1 made the ECO on its base after the base's proof
   (one inverter, two nets rerouted with every other wire held, the splice equal to the
   routed DEF, the clock nets' spacing 306 nm at the closest against the rule's 36 nm); its
-  final stage, sign-off run and checks had not ended when this README was written.
+  final stage found no pin over a slew or capacitance limit on its own extraction (setup
+  +32.0 ps, hold +5.9 ps), and its sign-off run had passed 27 checks, `frozen` among them,
+  but had no verdict when this README was written.
 - The ECO starts only from a base that `make base-ready` has proven: the base's files
   against `flow/base.sha256`, both levels' pass markers for the files in `build`, and the
   base against release 1.0.1's record, a stop under `--release` and a rehearsal otherwise
