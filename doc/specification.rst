@@ -112,7 +112,7 @@ exactly 6 cycles.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-We check the credit and gating protocol with two Murphi models in ``protocol/``. ``make
+The credit and gating protocol is checked by two Murphi models in ``protocol/``. ``make
 model`` builds each run with Debian's Rumur, runs it on 4 threads (``MODEL_THREADS``) and
 gives it 300 s. A run passes only when the verifier itself reports no error. A must-fail
 run passes only when the verifier exits with its expected error. A time-out or a crash
@@ -200,7 +200,7 @@ Decisions in the models
 - The pipeline model gives the cluster credits a depth of their own (``CLUSTER_DEPTH``),
   equal to ``LINK_DEPTH`` as in the RTL unless a run sets it. The send queues take that
   many entries, because cluster credits bound them. The collision needs 5 or more (see the
-  interface note, section "Credit return"). We use 6, so the first dequeue falls inside the
+  interface note, section "Credit return"). The design uses 6, so the first dequeue falls inside the
   initial pulses with one pulse still to come, and keep the link and banks small so the run
   stays near a minute.
 - The collision is marked with a ``cover``. Rumur reports a cover that is never hit as an
@@ -393,7 +393,7 @@ regional stage releases. The register block masks its ready and valid outputs wi
 ``cfg_clk`` synchronizer output. The synchronizers' and the masks' flip-flops are the only
 ones that scan leaves out.
 
-We split the mask because a single mask register at the synchronizer drove every cluster
+The mask is split because a single mask register at the synchronizer drove every cluster
 edge and was the worst placed path of the top (backend-top-3, +9.4 ps at SS
 to ``wakeup_c0_valid[0]`` through four buffers).
 
@@ -555,7 +555,7 @@ hold, later ECO rounds          none                             they judge earl
                                                                  extracted
 =============================== ================================ =====================================
 
-We measured the slew gap on rebuild-1's databases at SS: 1,678 pins above 60% of their limit
+The slew gap was measured on rebuild-1's databases at SS: 1,678 pins above 60% of their limit
 both at global route (estimate) and after the routed ECO's extraction. The extracted slew was
 the estimate's times 1.00 at the median, 1.08 at the 90th percentile, 1.27 at the 99th and
 1.41 at worst. A margin wide enough for the worst pin would repair several hundred pins that

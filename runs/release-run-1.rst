@@ -79,7 +79,7 @@ pin over a slew or capacitance limit, and ended the stage with nothing to mend::
 
 Both levels' final DEFs are therefore release 1.0's (below). rebuild-1's slew pin
 ``_42482_/Y`` is here, as in release 1.0, an INVx1 whose net the router did not take the
-long way: read on the final database with the final SS SPEF in a session of our own, its
+long way: read on the final database with the final SS SPEF in an OpenROAD session of its own, its
 slew is 281.0 ps rising and 210.4 ps falling against the 320 ps limit, where rebuild-1 had
 323.2 ps. The rounds' repair of that pin (INVx1 to INVx2, 182.4 ps) was seen in
 slew-eco-1 on rebuild-1's database; here the rounds had nothing to mend, so this run shows

@@ -2,10 +2,10 @@ slew-eco-1: rebuild-1's slew pin traced, and the routed ECO in rounds
 ======================================================================
 
 rebuild-1's top failed ``electrical`` at SS by 3.2 ps of slew on ``_42482_/Y`` (0.3232 ns
-against 0.32 ns), in both modes. We read the pin on rebuild-1's own databases, then ran the
-functional routed ECO of commit e999bc7 (``flow/lib/route_eco_rounds.sh``, 12 threads) on
-rebuild-1's shift-ECO database, and the final stage and both levels' sign-off runs of commit
-2f96026 on its result (``make signoff-port signoff-top`` in a clone holding a copy of
+against 0.32 ns), in both modes. The pin was read on rebuild-1's own databases. The run then
+made the functional routed ECO of commit e999bc7 (``flow/lib/route_eco_rounds.sh``, 12 threads) on
+rebuild-1's shift-ECO database, and ran the final stage and both levels' sign-off runs of
+commit 2f96026 on its result (``make signoff-port signoff-top`` in a clone holding a copy of
 rebuild-1's build, no ``--record``). Not a release: the base is rebuild-1's, on a flow that no
 release run has built.
 
