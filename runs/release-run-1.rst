@@ -230,11 +230,16 @@ With both markers and the proof passed, the run made release 1.1's ECO on this b
 The change is not metal-only: the block has no spare cells, and the inverter takes two
 filler sites of the base. The ECO's final stage gave SS setup +32.0 ps and hold +5.9 ps, FF
 hold +5.9 ps, 45,999 cells (the base's and one), and ``final electrical: slew 0 capacitance
-0`` on its own extraction. By 07:15 its sign-off run (``build/signoff/maradi_opn_eco``) had
-passed 27 checks, among them ``frozen`` (6 of 6), ``equiv``, ``electrical`` (13 of 13),
-``slack`` (48 of 48), ``lvs`` and ``power``, with ``drc``, ``goals``, ``levels`` and
-``record`` still running; it had no verdict when this record was last written, and release
-1.1's checks, which come after it, had not started. None of it is a release result.
+0`` on its own extraction. Its sign-off run then gave, at 07:38::
+
+    SIGNOFF PASS maradi_opn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``frozen`` (6 of 6), ``lock`` and ``record`` (against eco-record-1's rows) passed: setup
++27.8 ps at SS, hold +5.5 ps, 167.45 mW at TT, the closest pins those of the base (slew
+0.2966 ns at ``u_links.link_value[2][2]$_DFF_P_/D``, capacitance 12.76 fF at ``_47053_/Y``).
+Its pass marker holds the final DEF ``770cff58110a7908a6539c3e2e6f351a5f111e1e73326b32e23416716e24f202``.
+Release 1.1's checks, which come after it, had not ended when this record was last written.
+None of it is a release result, since its base is not a release.
 
 Hand-off
 --------
@@ -263,6 +268,7 @@ Not run
   not committed) and no hand-off was made. The release run is to be made again from a
   commit at or after 2b718b3.
 - ``--record``, which ``signoff`` refuses together with ``--release``.
-- The end of release 1.1's sign-off run and its checks, which had not ended when this was
-  last written (07:15).
+- Release 1.1's checks after its sign-off run (``make release-checks`` on the ECO, the
+  changed paths and the power with the gates held open), which had not ended when this was
+  last written (07:39).
 - ``make model`` (the protocol models), which is not part of ``make signoff``.

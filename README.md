@@ -56,8 +56,10 @@ Open:
   (one inverter, two nets rerouted with every other wire held, the splice equal to the
   routed DEF, the clock nets' spacing 306 nm at the closest against the rule's 36 nm); its
   final stage found no pin over a slew or capacitance limit on its own extraction (setup
-  +32.0 ps, hold +5.9 ps), and its sign-off run had passed 27 checks, `frozen` among them,
-  but had no verdict when this README was written.
+  +32.0 ps, hold +5.9 ps), and its sign-off run gave SIGNOFF PASS for `maradi_opn_eco`
+  (31 passed, `frozen` among them; setup +27.8 ps, hold +5.5 ps, 167.45 mW). Release 1.1's
+  checks after it had not ended when this README was written, and its base is not a
+  release, so neither is it.
 - The ECO starts only from a base that `make base-ready` has proven: the base's files
   against `flow/base.sha256`, both levels' pass markers for the files in `build`, and the
   base against release 1.0.1's record, a stop under `--release` and a rehearsal otherwise
