@@ -176,7 +176,8 @@ heads, in round-robin order over the relations, and steers them to the banks.
 - Copies on one link leave their inbound queue in arrival order.
 
 The partition keeps one landing credit counter per bank, 64 after reset. A copy steered to
-a bank takes one credit, and each register-file write of that bank returns one.
+a bank takes one credit, and each register-file write of that bank returns one. The credit
+of a write in cycle ``x`` counts in R2's choice from edge ``x+3`` on.
 
 Latency
 -------
@@ -208,6 +209,8 @@ address name         side   bits
 0x0C    ``PARAM``    cfg    RO. bits 3:0 ``LINK_DEPTH``.
 0x40+4i ``COUNT_i``  core   RO, i = 0 to 11. Snapshot of link i's counter.
 ======= ============ ====== ======================================================================
+
+Bits that the table does not name read as 0, and writes to them are ignored.
 
 Cycles of the register block are ``cfg_clk`` cycles. Edge ``m`` of ``cfg_clk`` is also a
 rising edge of ``core_clk``.
@@ -287,7 +290,8 @@ register block out of reset         ``cfg_clk`` edge ``f+2``, where ``f`` is the
   and one stage), which is also ``core_clk`` edge ``c``. The enable registers are 1 from edge
   ``c+1`` and every gate is open from edge ``c+2``. Until then the gates follow the
   lookahead as before, so a cluster that keeps to the lookahead rule loses no copy.
-  Software sets ``gating_enable`` again after the reset.
+  Software sets ``gating_enable`` again after the reset. A cfg reset starts no snapshot and
+  no error clear, and one whose write took effect before the reset still acts.
 - With only ``core_rst_n`` asserted, the register block keeps running.
 
 Releases

@@ -397,8 +397,9 @@ The mask is split because a single mask register at the synchronizer drove every
 edge and was the worst placed path of the top (backend-top-3, +9.4 ps at SS
 to ``wakeup_c0_valid[0]`` through four buffers).
 
-The register block sees the core domain's reset through the top stage, across the
-synchronous crossing, and answers SLVERR to core registers while it is asserted.
+The register block sees the core domain's reset from the synchronizer output and the top
+stage, across the synchronous crossing, and answers SLVERR to core registers while either is
+asserted.
 Commands from the register block into the core domain (snapshot, error clear) are toggles
 that the core domain turns into one-cycle pulses, since a ``cfg_clk`` level lasts two
 ``core_clk`` cycles.
