@@ -76,22 +76,35 @@ $(ECO_DIR)/final.sha $(ECO_DIR)/final/maradi_opn.odb: private override THREADS =
 
 $(ECO_DIR)/eco.sha: FORCE
 	$(call stamp,flow/maradi_opn/gating_enable_eco.tcl flow/maradi_opn/gating_enable_route.tcl \
-		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/gating_enable_ndr.tcl \
+		flow/maradi_opn/gating_enable_splice.tcl flow/maradi_opn/gating_enable_drc.tcl flow/maradi_opn/gating_enable_ndr.tcl \
 		flow/maradi_opn/gating_enable_lib.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
 		flow/lib/corners.tcl flow/lib/session.tcl flow/lib/checks.tcl constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
 
-# Three sessions: the edit on the released database, the touched nets'
-# routing in a scratch session from DEF with every other wire held, and the
-# splice of that wiring into the edited database; then the clock nets'
-# non-default spacing beside the new wires.
+# The edit on the released database; then, in up to ECO_ROUTE_TRIES tries,
+# the touched nets' routing in a scratch session from DEF with every other
+# wire held, the splice of that wiring into the edited database, and the
+# router's rules on the spliced database around the new wires, whose markers
+# on a touched net become keep-outs of the next try
+# (flow/maradi_opn/gating_enable_drc.tcl); then the clock nets' non-default
+# spacing beside the new wires. The stage fails where the last try still
+# has a marker on a touched net.
+ECO_ROUTE_TRIES := 3
 $(ECO_DIR)/eco.odb: build/maradi_opn/final/maradi_opn.odb $(ECO_DIR)/eco.sha $(ICG_LIBERTY) | base-ready
 	DESIGN=maradi_opn INPUT_DB=$< OUTPUT_DB=$(ECO_DIR)/eco_edit.odb OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash \
 		-threads $(THREADS) -exit -log $(ECO_DIR)/eco.log flow/maradi_opn/gating_enable_eco.tcl > /dev/null
 	$(call sdc_clean,$(ECO_DIR)/eco.log)
-	OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route.log \
-		flow/maradi_opn/gating_enable_route.tcl > /dev/null
-	INPUT_DB=$(ECO_DIR)/eco_edit.odb OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) \
-		-exit -log $(ECO_DIR)/eco_splice.log flow/maradi_opn/gating_enable_splice.tcl > /dev/null
+	rm -f $(ECO_DIR)/gating_enable_keepout.txt $(ECO_DIR)/eco_route_*.log $(ECO_DIR)/eco_splice_*.log $(ECO_DIR)/eco_drc_*.log
+	for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+		OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route_$$try.log \
+			flow/maradi_opn/gating_enable_route.tcl > /dev/null || { rm -f $@; exit 1; }; \
+		INPUT_DB=$(ECO_DIR)/eco_edit.odb OUTPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) \
+			-exit -log $(ECO_DIR)/eco_splice_$$try.log flow/maradi_opn/gating_enable_splice.tcl > /dev/null || { rm -f $@; exit 1; }; \
+		if TRY=$$try THREADS=$(THREADS) INPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
+			-log $(ECO_DIR)/eco_drc_$$try.log flow/maradi_opn/gating_enable_drc.tcl > /dev/null; then break; fi; \
+		grep -h '^FLOW-FAIL' $(ECO_DIR)/eco_drc_$$try.log || true; \
+		grep -q '^FLOW-FAIL gating eco: [0-9]* markers of the router' $(ECO_DIR)/eco_drc_$$try.log || { rm -f $@; exit 1; }; \
+		if [ $$try -eq $(ECO_ROUTE_TRIES) ]; then rm -f $@; exit 1; fi; \
+	done
 	INPUT_DB=$@ OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads 1 -exit -log $(ECO_DIR)/eco_ndr.log \
 		flow/maradi_opn/gating_enable_ndr.tcl > /dev/null || { rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/gating_enable_eco.txt
@@ -106,9 +119,40 @@ gating-ndr-bad: $(ECO_DIR)/eco.odb
 	grep '^FLOW-FAIL gating eco: [0-9]* pairs of shapes closer than the non-default spacing' $(ECO_DIR)/eco_ndr_bad.log
 	@echo "gating_enable_ndr: bad case failed as expected"
 
+# Bad case of the routing check: a copy of the spliced database with one
+# shape of the inverter's output net laid over a neighbour's wire must fail
+# it (tests/cases/gating_drc_short.tcl).
+DRC_BAD := $(ECO_DIR)/drc-bad
+.PHONY: gating-drc-bad
+gating-drc-bad: $(ECO_DIR)/eco.odb
+	rm -rf $(DRC_BAD)
+	mkdir -p $(DRC_BAD)
+	cp $(ECO_DIR)/gating_enable_nets.txt $(DRC_BAD)/
+	INPUT_DB=$< OUTPUT_DB=$(DRC_BAD)/eco_bad.odb OUT_DIR=$(DRC_BAD) openroad -no_init -no_splash -threads 1 -exit \
+		-log $(DRC_BAD)/fault.log tests/cases/gating_drc_short.tcl > /dev/null
+	grep '^gating drc fault: ' $(DRC_BAD)/fault.log
+	if THREADS=$(THREADS) INPUT_DB=$(DRC_BAD)/eco_bad.odb OUT_DIR=$(DRC_BAD) openroad -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(DRC_BAD)/drc.log flow/maradi_opn/gating_enable_drc.tcl > /dev/null; then \
+		echo "FLOW-FAIL the gating ECO's routing check passed a short"; exit 1; fi
+	grep '^FLOW-FAIL gating eco: [0-9]* markers of the router' $(DRC_BAD)/drc.log
+	@echo "gating_enable_drc: bad case failed as expected"
+
 $(ECO_DIR)/final.sha: FORCE
 	$(call stamp,$(BACKEND_LIB) flow/lib/final.tcl flow/maradi_opn/setup.tcl flow/maradi_opn/tree.tcl \
 		constraints/maradi_opn.func.sdc $(PORT_FINAL_VIEWS))
+
+# The ECO's final stage fails where its SS setup slack is more than
+# ECO_SLACK_LOSS below the base's final stage: 21.4 ps, 2% of the 1,071.4 ps
+# period, the tolerance of sign-off's record for a slack. One inverter on
+# the gate-enable logic must not move the block's worst slack by more.
+ECO_SLACK_LOSS := 21.4
+define eco_slack_kept
+	@awk -v loss=$(ECO_SLACK_LOSS) '/^final SS: setup wns / { if (FILENAME == ARGV[1]) base = $$5; else eco = $$5 } \
+		END { if (base == "" || eco == "") { print "FLOW-FAIL no final SS setup line in " ARGV[1] " or " ARGV[2]; exit 1 } \
+		printf "eco slack: SS setup %.1f ps on the base, %.1f ps after the ECO\n", base, eco; \
+		if (base - eco > loss) { printf "FLOW-FAIL the ECO lost %.1f ps of SS setup, more than %.1f ps\n", base - eco, loss; exit 1 } }' \
+		$(1) $(2)
+endef
 
 $(ECO_DIR)/final/maradi_opn.odb: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.sha
 	DESIGN=maradi_opn INPUT_DB=$< OUT_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit \
@@ -116,6 +160,20 @@ $(ECO_DIR)/final/maradi_opn.odb: $(ECO_DIR)/eco.odb $(ECO_DIR)/final.sha
 	$(call sdc_clean,$(ECO_DIR)/final.log)
 	@grep -E '^final (SS|FF|cells)' $(ECO_DIR)/final.log
 	$(call electrical_clean,$(ECO_DIR)/final.log)
+	$(call eco_slack_kept,build/maradi_opn/final.log,$(ECO_DIR)/final.log) || { rm -f $@; exit 1; }
+
+# Bad case of the slack check: the ECO's final log with its SS setup 30 ps
+# below the base's must fail it.
+.PHONY: eco-slack-bad
+eco-slack-bad: $(ECO_DIR)/final/maradi_opn.odb
+	awk '/^final SS: setup wns / { $$5 = sprintf("%.1f", $$5 - 30) } { print }' build/maradi_opn/final.log > $(ECO_DIR)/final_bad.log
+	if $(MAKE) --no-print-directory -s eco-slack-check ECO_SLACK_LOG=$(ECO_DIR)/final_bad.log; then \
+		echo "FLOW-FAIL the ECO's slack check passed a loss of 30 ps"; exit 1; fi
+	@echo "eco slack check: bad case failed as expected"
+
+.PHONY: eco-slack-check
+eco-slack-check:
+	$(call eco_slack_kept,build/maradi_opn/final.log,$(ECO_SLACK_LOG))
 
 $(ECO_DIR)/final/maradi_opn.def $(ECO_DIR)/final/maradi_opn.v $(ECO_DIR)/final/maradi_opn_ss.spef \
 		$(ECO_DIR)/final/maradi_opn_ff.spef: $(ECO_DIR)/final/maradi_opn.odb
@@ -156,7 +214,7 @@ eco-pass:
 	@tail -n 2 $(PASS_DIR)/maradi_opn_eco | sha256sum --check --quiet \
 		|| { echo "FLOW-FAIL release 1.1's final files changed since its pass marker"; exit 1; }
 
-signoff: base-ready release-proof-bad signoff-eco gating-ndr-bad
+signoff: base-ready release-proof-bad signoff-eco gating-ndr-bad gating-drc-bad eco-slack-bad
 
 # THE CHANGED PATHS
 # CTRL bit 0's register to the eight enable registers, and each mode's worst
