@@ -200,7 +200,10 @@ checks by their name in the sign-off report.
        extraction and streaming.
      - The ECO configuration's ``placement``, ``frozen`` (2 nets rerouted), ``routing``,
        ``drc`` and ``lvs`` checks, passed in eco-trial-3 and eco-trial-4 (not release runs),
-       and the stage's own non-default spacing check with its bad case.
+       and the stage's own non-default spacing check with its bad case. The stage's own
+       check of the router's rules on the spliced wires (``make gating-drc-bad``), the
+       guide that bounds the two nets, and the slack check against the base
+       (``make eco-slack-bad``) ran in eco-guide-1 (not a release run).
    * - DR-22
      - Flat timing, the targets, the clock and gate-enable reports, scan shift, the four-state
        check and ``make handoff`` read the release-1.0 database or ``rtl/``, so release 1.1

@@ -645,7 +645,14 @@ that the released layout stays the start of every later change:
   (``flow/maradi_opn/gating_enable_route.tcl``), in which every other net is a special net
   whose wires are fixed shapes, and their wiring is copied back into the edited database
   (``flow/maradi_opn/gating_enable_splice.tcl``), which must then write it out exactly as
-  routed. The final stage refills every gap, extracts and streams the result.
+  routed. Each net is routed inside one guide, its pins' box widened by four
+  global-routing cells on every layer up to M7, and no shape may leave it. The router's
+  rules are then checked on the spliced database, where every signal wire is an ordinary
+  wire again, in a box 2 um beyond the new wires (``flow/maradi_opn/gating_enable_drc.tcl``);
+  a marker on a touched net becomes a keep-out of the next routing try, and the stage
+  fails after three tries. The final stage refills every gap, extracts and streams the
+  result, and fails where its SS setup slack is more than 21.4 ps (2% of the period) below
+  the base's final stage.
 - The block has no spare cells, so this is not a metal-only change: the inverter uses the
   base layers at its own sites.
 - The partition is not touched. Its database and views are the base's.

@@ -405,6 +405,29 @@ partitions and the eight SRAMs, and the top's utilization is that of its spine r
      - 0 (sign-off)
      - 45,854 (die)
      - 81.1% of the core, macros included
+   * - eco-guide-1
+     - ``maradi_opn``
+     - the base from an empty folder on this machine (the top's routing a third result) and
+       its sign-off, SIGNOFF PASS; the base's scripts passed; not a release
+     - +37.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
+   * - eco-guide-1
+     - ``maradi_opn_eco``
+     - release 1.1's ECO on that base with the touched nets routed inside one guide each and
+       the router's rules checked on the spliced wires; SIGNOFF PASS with ``record``; not a
+       release
+     - +43.4 (final stage), +37.7 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 45,854 (die)
+     - 81.1% of the core, macros included
 
 Each run that decided something has a record of its own, named after the run. place-top-2
 has none, since it was stopped before any figure came out.

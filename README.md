@@ -45,6 +45,16 @@ Closed so far:
 - The ECO stage holds every wire but its own (eco-trial-3: 1 cell added, none removed,
   resized or moved, 2 nets rerouted); its own check measures the clock nets' non-default
   spacing beside the new wires (closest 431 nm, rule 36 nm). `signoff/pending` is empty.
+- The ECO's routing is bounded and checked (specification, Release 1.1): each of the two
+  nets is routed inside one guide, its pins' box four global-routing cells wider, with no
+  shape outside it; the router's rules are checked on the spliced database around the new
+  wires, and a marker on a touched net becomes a keep-out of the next try (three at most);
+  the final stage fails where the ECO costs more than 21.4 ps of SS setup against the
+  base's. In eco-guide-1 (this machine's base, a third result of the top's routing, not a
+  release): 4.41 and 0.34 um of wire, no marker, +43.4 ps at the final stage before and
+  after the ECO, and SIGNOFF PASS for `maradi_opn_eco` (31 passed, `record` among them;
+  setup +37.7 ps, hold +5.5 ps, 406,840 um of wire, 167.46 mW). `make gating-drc-bad` (a
+  planted short) and `make eco-slack-bad` failed as they must.
 - The ECO configuration's sign-off on a base mended by the routed ECO in rounds
   (eco-record-1, on slew-eco-1's base): SIGNOFF PASS, setup +30.9 ps, hold +4.7 ps; its
   figures are the configuration's rows of `runs/signoff.csv`.
@@ -60,6 +70,13 @@ Open:
   (31 passed, `frozen` among them; setup +27.8 ps, hold +5.5 ps, 167.45 mW). Release 1.1's
   checks after it had not ended when this README was written, and its base is not a
   release, so neither is it.
+- **Misses on other machines.** A build of commit 05eb4a3 on two other machines failed the
+  ECO's sign-off on `routing` (a corner-spacing marker on M2 between `_18540_` and
+  `eco_gating_enable` at (11.281, 54.981) um) and on `record` (setup +0.4 ps against the
+  recorded +30.9 ps within 21.4 ps; 419,450 um of wire against 407,319 um within 8,150 um).
+  Those bases were not available here, and this machine's base showed neither miss with
+  the stage before or after its change, so the changed stage has not been run where they
+  arose; they stand as misses until `make signoff` passes there.
 - The ECO starts only from a base that `make base-ready` has proven: the base's files
   against `flow/base.sha256`, both levels' pass markers for the files in `build`, and the
   base against release 1.0.1's record, a stop under `--release` and a rehearsal otherwise
@@ -234,9 +251,11 @@ the base (release 1.0.1), then makes release 1.1 on it and signs that off, in th
    record is committed, the run records its own base in `build/base/base.figures`.
    `make release-proof-bad` shows a changed base stopping under `--release` and going on as
    a rehearsal.
-4. Release 1.1 (`make eco-release`): the edit, the two touched nets routed with every other
-   wire held, the splice of their wiring and the clock nets' non-default spacing beside it
-   (`make gating-ndr-bad`), the final stage, the sign-off run
+4. Release 1.1 (`make eco-release`): the edit, the two touched nets routed inside one guide
+   each with every other wire held, the splice of their wiring, the router's rules on the
+   spliced database around it (`make gating-drc-bad`) and the clock nets' non-default
+   spacing beside it (`make gating-ndr-bad`), the final stage with its slack against the
+   base's (`make eco-slack-bad`), the sign-off run
    (`build/signoff/maradi_opn_eco`, with its own pass marker), the same scripts on it
    (`make release-checks` with release 1.1's settings), the changed paths
    (`make gating-paths`) and the power with the gates held open (`make power-gates-open`).
