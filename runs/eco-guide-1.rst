@@ -22,8 +22,10 @@ release 1.0 and from rebuild-1 at global routing, a third result of that stage::
     route-repair FF: setup wns 279.6 tns 0.0 hold wns 7.0 tns 0.0
 
 against +23.5, +23.3 and +7.0 ps in release-run-1. The shift ECO met a DRT-1231 stop and
-routed in its second session; both ECO modes mended one pin over the slew limit
-(``_42482_/Y``, 331.3 ps, INVx1 to INVx2), as slew-eco-1 did on rebuild-1's base. The
+routed in its second session. Both ECO modes found one pin over the slew limit
+(``_42482_/Y``, 331.3 ps against 320 ps), which the functional ECO's first round mended
+(INVx1 to INVx2, 188.3 ps estimated), as slew-eco-1 did on rebuild-1's base; its second
+round found nothing to mend. The
 final stage gave SS setup +43.4 ps, hold +8.5 ps, FF hold +5.5 ps, 45,996 cells, no pin
 over a limit. Sign-off::
 
@@ -96,6 +98,27 @@ Sign-off of the ECO
 
 setup +37.7 ps at SS, hold +5.5 ps, 406,840 um of wire, 167.46 mW; ``record`` compared
 with eco-record-1's rows (+30.9 ps, 407,319 um).
+
+Release 1.1's checks after the sign-off
+---------------------------------------
+
+``make release-checks`` with release 1.1's settings, then ``make gating-paths
+power-gates-open``, all through make on this run's ECO, each bad case failing as it must:
+
+- Flat timing across the hierarchy: SS func setup +37.5 ps and hold +8.6 ps; SS shift hold
+  +16.2 ps; FF func hold +5.5 ps; FF shift hold +5.5 ps.
+- Scan shift on the final netlist: all fourteen chains, every regional gate open, and
+  ``SCAN-PASS gating_enable: chain 8 flop 303, held at 0 in cycles 304 to 2888 and at 1 in
+  cycles 2889 to 5473``; the closed-gate case failed on one gate.
+- The four-state reset check on the patched design list (460 copies sent, woken and
+  written, 0 unknown outputs), the gate-enable and clock reports, pin order, and the
+  targets (all passed).
+- The changed paths from ``CTRL`` bit 0's register to the eight enable registers: setup
+  +149.4 ps at SS at the closest (``u_gate_control.port_enable[3]``), hold +127.4 ps at FF
+  at the closest. Each mode's worst setup and FF hold are the same before and after the ECO
+  (func SS setup +43.4 ps and FF hold +5.5 ps, shift FF hold +4.8 ps, on the final stage's
+  extraction); func SS hold went from +8.5 to +8.6 ps.
+- Power with the gates held open: 167.74 mW at TT, against 167.46 mW gated.
 
 Bad cases
 ---------
